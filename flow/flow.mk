@@ -87,7 +87,7 @@ FINAL_DEF := $(FLOW_RESULTS)/final.def
 FINAL_GDS := $(FLOW_RESULTS)/final.gds
 CONGESTION_PICTURE := $(FLOW_RESULTS)/7_global_route_congestion.png
 ROUTED_PICTURE := $(FLOW_RESULTS)/final.png
-ROUTE_INPUTS := $(STAGE_INPUTS) flow/stage_report.tcl
+ROUTE_INPUTS := $(STAGE_INPUTS) flow/stage_report.tcl flow/routing_layers.tcl
 
 $(CTS_DB) $(ROUTE_GLOBAL_DB) $(ROUTE_DETAIL_DB) $(FINAL_DEF): export FAST_LIB_FILES := \
   $(strip $(call cell_libs,FF))
@@ -107,8 +107,12 @@ $(CTS_DB): flow/cts.tcl $(DETAIL_DB) $(ROUTE_INPUTS)
 $(ROUTE_GLOBAL_DB): flow/global_route.tcl $(CTS_DB) $(ROUTE_INPUTS)
 	$(call run_stage,flow/global_route.tcl,7_global_route)
 
-$(ROUTE_DETAIL_DB) $(FINAL_DEF) &: flow/detail_route.tcl $(ROUTE_GLOBAL_DB) $(ROUTE_INPUTS)
+$(ROUTE_DETAIL_DB): flow/detail_route.tcl $(ROUTE_GLOBAL_DB) $(ROUTE_INPUTS)
 	$(call run_stage,flow/detail_route.tcl,8_detail_route)
+
+# Hold ECO on the routed database, fill and the final database
+$(FINAL_DEF): flow/eco.tcl $(ROUTE_DETAIL_DB) $(ROUTE_INPUTS)
+	$(call run_stage,flow/eco.tcl,9_eco)
 
 $(FINAL_GDS): flow/gds.py $(FINAL_DEF)
 	set -o pipefail; klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
