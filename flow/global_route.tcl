@@ -12,10 +12,10 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL ROUTE
-# Signals on M2 to M7 and clocks on M4 to M7, with the platform's capacity
-# margin on every layer. Without -allow_congestion a route that ends with
-# overflow stops the flow here.
-source $::env(FASTROUTE_TCL)
+# A route that ends with overflow goes on to detailed routing: the
+# congestion report lists each gcell edge over capacity and the congestion
+# map below draws them.
+source [file join [file dirname [info script]] routing_layers.tcl]
 
 set guides $::env(RESULTS_DIR)/7_global_route.guide
 set congestion $::env(RESULTS_DIR)/7_global_route_congestion.rpt
@@ -68,7 +68,10 @@ report_stage 7_global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+# Routing took 10 ps of hold from the fast corner against this estimate in
+# the first route (6.3 ps here, -3.8 ps once routed), hence the margin. The
+# ECO stage mends what routing still takes.
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
