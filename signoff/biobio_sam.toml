@@ -1,5 +1,6 @@
 include = ["signoff/biobio_sam.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+patience = 3
 
 [vars]
 build = "build"
