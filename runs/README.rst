@@ -17,6 +17,11 @@ placement, 16             e6b1153   detail placement +39.0     0         n/a    
 CI                        e005e8a   detail placement +49.9     0         n/a    n/a       n/a   298.08 x 149.04
 first route and sign-off  ab7b20f   sign-off         +49.3     0         +1.0   38        0 *   298.08 x 149.04
 route, ports buffered     2850e33   detailed route   +31.3     0         -3.8   74        0     298.08 x 149.04
+density 0.60, GR margins  variant   global route     +23.4     0         +10.0  70        n/a   298.08 x 149.04
+density 0.55              variant   global route     +19.8     0         +10.0  12        n/a   298.08 x 149.04
+0.55, channel blockages   variant   global route     +16.0     0         +10.0  14        n/a   298.08 x 149.04
+0.50, channel blockages   variant   global route     +14.7     0         +10.0  18        n/a   298.08 x 149.04
+0.55, M4-M7 margin 0.15   2957026   hold ECO         +36.0     0         +9.3   2         0     298.08 x 149.04
 ========================= ========= ================ ========= ========= ====== ========= ===== ===================
 
 From the first route on, WNS and hold are those of the last stage reached: sign-off's extracted timing
@@ -31,7 +36,11 @@ Records:
 - power-grid-ir.rst: the disagreement between two IR analyses of the grid and its cause.
 - bench-findings.rst: what the testbench and the protocol models found in the RTL.
 - first-signoff.rst: the first routed layout, the first whole sign-off in both modes and its misses.
+- routing-closure.rst: the placement and routing-margin variants against global-route overflow, and
+  the hold ECO on the routed database. The variant rows each change the 2850e33 flow as that record
+  says; their WNS and hold are at global route.
 
-routed.png and congestion.png are drawn the same way from the first route (``make routed-picture``).
+routed.png and congestion.png are drawn the same way from the route of commit 2957026
+(``make routed-picture``).
 layout.png is generated: ``make place picture`` draws build/flow/5_detail_place.png, which is reduced
 to 900 pixels wide and 32 colours for this folder.
