@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $::env(RESULTS_DIR)/5_detail_place.odb
+# The make rule reads the timer's warnings between these two lines
+puts "SDC read: start"
 read_sdc $::env(SDC_FILE)
+puts "SDC read: end"
 
 # UNCONSTRAINED ENDPOINTS
 set report $::env(RESULTS_DIR)/5_detail_place.unconstrained.txt

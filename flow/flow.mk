@@ -20,6 +20,9 @@ cell_libs = $(foreach vt,RVT LVT SLVT,\
   $(PLATFORM_DIR)/lib/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(PLATFORM_DIR)/lib/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 export LIB_FILES := $(strip $(call cell_libs,SS))
+# Every stage loads the fast corner too, so that a stage gives the same
+# result whichever target make was asked for
+export FAST_LIB_FILES := $(strip $(call cell_libs,FF))
 export ADDITIONAL_LIBS := $(PLATFORM_DIR)/lib/fakeram7_128x64.lib
 
 FLOOR_DB := $(FLOW_RESULTS)/1_floorplan.odb
@@ -74,12 +77,18 @@ check-floorplan: $(DETAIL_DB)
 
 # A warning of the timer while it reads the SDC means a constraint that
 # matches nothing, so it fails the check as an unconstrained endpoint does.
+# Only the SDC's part of the log counts: the libraries' own warnings come
+# before it. A log without both marks fails.
+CONSTRAINTS_LOG := $(FLOW_RESULTS)/logs/check_constraints.log
+
 check-constraints: $(DETAIL_DB)
 	$(call run_stage,flow/check_constraints.tcl,check_constraints)
-	! grep "WARNING STA" $(FLOW_RESULTS)/logs/check_constraints.log
+	grep -q "^SDC read: start$$" $(CONSTRAINTS_LOG)
+	grep -q "^SDC read: end$$" $(CONSTRAINTS_LOG)
+	! sed -n '/^SDC read: start$$/,/^SDC read: end$$/p' $(CONSTRAINTS_LOG) | grep "WARNING STA"
 
 # CLOCK TREE AND ROUTING
-# From the clock tree on, the stages time hold at FF as well as SS
+# From the clock tree on, the stages repair hold at FF as well as SS
 CTS_DB := $(FLOW_RESULTS)/6_cts.odb
 ROUTE_GLOBAL_DB := $(FLOW_RESULTS)/7_global_route.odb
 ROUTE_DETAIL_DB := $(FLOW_RESULTS)/8_detail_route.odb
@@ -89,8 +98,6 @@ CONGESTION_PICTURE := $(FLOW_RESULTS)/7_global_route_congestion.png
 ROUTED_PICTURE := $(FLOW_RESULTS)/final.png
 ROUTE_INPUTS := $(STAGE_INPUTS) flow/stage_report.tcl flow/routing_layers.tcl
 
-$(CTS_DB) $(ROUTE_GLOBAL_DB) $(ROUTE_DETAIL_DB) $(FINAL_DEF): export FAST_LIB_FILES := \
-  $(strip $(call cell_libs,FF))
 export FASTROUTE_TCL := $(PLATFORM_DIR)/fastroute.tcl
 export RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 

@@ -3,8 +3,9 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-# From the clock tree on, setup is timed at SS and hold at SS and FF. The
-# SRAM has a typical view only, which serves both corners.
+# Every stage loads SS and FF: setup binds at SS, and from the clock tree on
+# hold is repaired at both. The SRAM has a typical view only, which serves
+# both corners.
 if {[info exists ::env(FAST_LIB_FILES)]} {
   define_corners slow fast
   foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
