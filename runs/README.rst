@@ -22,6 +22,7 @@ density 0.55              variant   global route     +19.8     0         +10.0  
 0.55, channel blockages   variant   global route     +16.0     0         +10.0  14        n/a   298.08 x 149.04
 0.50, channel blockages   variant   global route     +14.7     0         +10.0  18        n/a   298.08 x 149.04
 0.55, M4-M7 margin 0.15   2957026   hold ECO         +36.0     0         +9.3   2         0     298.08 x 149.04
+second whole sign-off     2957026   sign-off         +55.2     0         +8.8   2         0     298.08 x 149.04
 ========================= ========= ================ ========= ========= ====== ========= ===== ===================
 
 From the first route on, WNS and hold are those of the last stage reached: sign-off's extracted timing
@@ -36,6 +37,8 @@ Records:
 - power-grid-ir.rst: the disagreement between two IR analyses of the grid and its cause.
 - bench-findings.rst: what the testbench and the protocol models found in the RTL.
 - first-signoff.rst: the first routed layout, the first whole sign-off in both modes and its misses.
+- second-signoff.rst: the whole sign-off of the closed route in both modes, its timing per corner and
+  what it could not judge.
 - routing-closure.rst: the placement and routing-margin variants against global-route overflow, and
   the hold ECO on the routed database. The variant rows each change the 2850e33 flow as that record
   says; their WNS and hold are at global route.
