@@ -73,3 +73,7 @@ max = 9
 [[goal]]
 figure = "bench_resend_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 44426
