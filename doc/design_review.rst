@@ -19,8 +19,10 @@ with seeds 1 to 3. The protocol models are model/message and
 model/pipeline. The layout checks are the floorplan check script, the
 early sign-off run (signoff run --early) in CI and the whole sign-off.
 
-The last two sections keep what the protocol models and the testbench
-found after the review, and how the design answers it.
+Two later sections keep the faults found after the RTL freeze in the
+latency under load, and the review of the changed scheduling. The last two
+keep what the protocol models and the testbench found after the review,
+and how the design answers it.
 
 
 Review findings
@@ -81,8 +83,10 @@ Review findings
        second and indexes past the slice table. Region fields read at e2
        and e3 split the same way.
      - medium
-     - A configuration packet waits in S1 until S2, S3, S4 and the
-       decision stage hold no request, then commits in one cycle.
+     - At first a configuration packet waited in S1 until S2 to the
+       decision stage were empty. Since row L4 it moves down the pipeline,
+       and each request carries the slice count that it saw in S2 through
+       both modulo stages.
      - +test=config (regions and slice count reprogrammed under traffic)
    * - R6
      - Retry bank 0 is full and bank 1 is read by a re-send two cycles
@@ -90,8 +94,9 @@ Review findings
        send is committed, and with all 256 slots used a send is committed
        without a tag.
      - medium
-     - The retry slot is allocated at commitment, and a free slot in an
-       allowed bank is part of every send rule.
+     - At first the retry slot was allocated at commitment. Since row L3 a
+       send takes its slot in the cycle before injection, in the bank that
+       no re-send reads, and waits in its queue while that bank is full.
      - +test=retry (retry buffer full, one bank full)
    * - R7
      - Target 9 has a limit of 4. A is retried, then B arrives with C = 3 and
@@ -99,10 +104,10 @@ Review findings
        past the 9-cycle limit.
      - medium
      - One pool per target, so a retried request goes out with the next
-       credit of its target. R[t] holds a request while C[t] > 0 only for a
-       few cycles (row M2), and a request that finds a credit with W[t] and
-       R[t] empty is never held.
-     - +test=latency (with a retried target)
+       credit of its target. A request that finds a credit is never held
+       behind W. Within the window where R[t] holds the retried request
+       with its credit, rows L2 and V2 keep the request within the limit.
+     - +test=latency (with a retried target, every offset of the window)
    * - R8
      - With scan_en free at 1.0 GHz, all 17,600 scan flops and every clock
        gate are registers on a port path, held to 5% of the period around
@@ -205,10 +210,163 @@ by a change to the design or by an integration rule in the specification.
      - Under load a committed send writes the bank of a granted re-send in
        every cycle, so the scheduler never picks the re-send and it starves.
      - medium
-     - Fixed. When a re-send with a credit is held back by a write to its
-       bank, that bank takes no new sends until the re-send of the
-       lowest-numbered held target has been picked.
+     - Fixed at first by closing the bank to new sends while a re-send was
+       held. Since row L3, a send takes its slot in the bank that no
+       re-send reads, so no re-send is held back and the guard is gone.
      - +test=retry (a granted re-send under full send load)
+
+
+Latency under load
+==================
+
+After the RTL freeze a reading of credit_ctrl, egress_arbiter and the
+testbench showed both latency limits missed in ordinary traffic, while the
+bench measured them only on an idle egress and skipped the offsets of row
+R7 that failed. These rows are the reason for the RTL change after the
+freeze. The scheduling was changed as section Sends and the egress of the
+specification describes: requests that find a credit wait in a credited
+queue ahead of every send from W, re-sends are never held back, a send
+takes its retry slot in the bank that no re-send reads, configuration
+packets move down the pipeline, and each bound holds under a stated
+traffic condition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Target 7 has U waiting with C[7] = 0. Its credit enters the count at
+       P and U is picked in P+1. Request B for target 9 (C[9] = 3, W[9] and
+       R[9] empty) is decided in P+1, finds the egress closed by the pick,
+       joins W[9], is picked in P+3 and injected at P+7, 10 cycles after
+       e0. With n granted re-sends ahead it takes n+8, and behind the
+       dequeue round robin up to about 70 more.
+     - medium
+     - A request that finds a credit goes to the credited queue whatever
+       is picked, and the egress takes that queue ahead of every send from
+       W.
+     - +test=latency, +test=workload, +test=random (every credited request
+       timed)
+   * - L2
+     - Row R7's window. B finds C[t] = 1 with both lists empty. An older
+       request A's retry and grant arrive 0 to 2 cycles after B's e0. A is
+       picked first and B goes through W[t]: 10 cycles at each offset.
+     - medium
+     - A request finds a credit while R[t] holds one request if C[t] is at
+       least 2. It waits in the credited queue until that re-send has
+       left, at d+5 at the latest.
+     - +test=latency (every offset of the window)
+   * - L3
+     - A dequeue picked in G takes a slot in retry bank X, a read reply
+       reaches its reservation age in G+1, so no pick is made, and in G+2
+       the bank write holds A's re-send. A is injected 8 cycles after its
+       grant. Round robin among granted re-sends adds a cycle for each one
+       ahead.
+     - medium
+     - A send takes its retry slot in the cycle before injection, in the
+       bank that no re-send reads then, so re-sends are never held back. A
+       response's age no longer blocks picks. Re-sends may spend a grant in
+       the cycle after the port registers it.
+     - +test=retry (the case as given), +test=random
+   * - L4
+     - A request right behind a configuration packet takes 10 cycles on an
+       idle egress, because the packet waits in S1 until S2 to the decision
+       stage are empty.
+     - medium
+     - A configuration packet moves down the pipeline like a request, and
+       each write takes effect in the stage that reads the register.
+     - +test=latency and +test=config (requests behind writes and reads)
+   * - L5
+     - No scheduler meets both bounds when granted re-sends and credited
+       requests together ask for more than one flit per mesh cycle. An
+       idle egress is not a condition under which a bound holds, and
+       neither is an exemption of row R7's window.
+     - medium
+     - The specification states the traffic condition of each bound and
+       derives it (section Latency bounds), and the bench asserts both
+       bounds on every timed request and re-send within it, with mesh
+       returns at the condition's edge.
+     - +test=latency, +test=retry, +test=random
+
+
+Review of the changed scheduling
+================================
+
+The changed plan was reviewed from the requirements, the specification
+and the interface document alone, with cycle-level cases and a random
+search over the stated rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A HASH_MASK write behind a request held S1 for three cycles in the
+       text of the FIFO-depth section and of the collision table, while
+       the configuration sections said a packet never waits. With one
+       re-send in the window two requests behind the write took 10 cycles.
+     - high
+     - Both texts now say that a packet never waits, as the RTL does.
+     - +test=latency (requests behind writes)
+   * - V2
+     - A credited request held behind its own target's re-send blocked
+       every request behind it in the queue, so three requests of other
+       targets took exactly 9 cycles in steady state, with no margin.
+     - low
+     - The oldest entry that is free to go leaves, so a held entry delays
+       only later entries of its own target. The derivation now counts
+       the hold.
+     - +test=latency, +test=random
+   * - V3
+     - The count of ceil(0.8 n) flits in n cycles is false when a
+       synchronizer resolves late: five flits can show in five consecutive
+       cycles. With the head-of-line hold one request took 10 cycles.
+     - medium
+     - The derivation uses floor(0.8 n) + 1, which still gives a wait of
+       at most 2 for a request that is not held, and held requests no
+       longer block others.
+     - specification, section Latency bounds (not visible in simulation,
+       which has no metastability)
+   * - V4
+     - With credited requests and re-sends filling the egress, a send
+       picked from W waits without bound, so the stated eight cycles after
+       a retry for a first send committed before it was false.
+     - medium
+     - The documents now say that sends from W have no bound under a full
+       egress and give six cycles for a credited first send.
+     - specification and interface document, section Order
+   * - V5
+     - The due cycle of a re-send depended on which credit a send spent,
+       which the ports do not show, so a bench could report a miss that
+       the design does not have.
+     - medium
+     - A re-send is due at the later of its retry and its grant, where the
+       mesh's grants for t belong to t's retries in retry order.
+     - +test=retry, +test=random
+   * - V6
+     - With C[t] = 2 and R[t] = {A}, a re-send of A and request X1 spend in
+       one cycle. The text kept one pending spend flag, so a request in the
+       next cycle saw one credit too many.
+     - medium
+     - The pending spend is a count of 0 to 2, as the RTL has it.
+     - +test=credits, +test=random
+   * - V7
+     - The pipeline table still sent a region miss to the response queue
+       at S3, ahead of an older credited request, against the stream order
+       of responses.
+     - low
+     - Every response enters the queue at the decision.
+     - +test=config
 
 
 Protocol model findings
@@ -247,10 +405,10 @@ Protocol model findings
        write waits the same way, and a request for t that arrives then
        waits in W[t] behind the re-send.
      - low
-     - None needed, because order and credits stay correct and the delay is
-       a few cycles. The specification states the case, and the request
-       latency limit applies to a request that finds a credit with W[t] and
-       R[t] empty.
+     - Order and credits stay correct. A request that arrives then finds a
+       credit when C[t] is at least 2 and leaves after the re-send within
+       the request latency limit (row L2). A re-send is no longer held back
+       by a bank write (row L3).
      - model/pipeline (order and credit conservation), +test=latency (with
        a retried target)
    * - M3

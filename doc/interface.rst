@@ -366,12 +366,17 @@ Configuration order
 
 A flit passes stage S1 (FIFO read), stages S2 to S4 (region compare,
 region select and the two halves of the modulo) and the credit decision
-before the egress. A request that matches no region leaves at S3 for the
-response queue. A configuration packet waits in S1 until S2, S3, S4 and
-the credit decision hold no request, then commits in one cycle.
-Every request therefore sees exactly the writes ahead of it in the stream,
-and a read returns the value after every earlier write. Requests that are
-already waiting keep the target they were given.
+before the egress. A configuration packet moves down these stages like a
+request, one stage per cycle, and never waits. Each write takes effect in
+the stage that reads the register: region, HASH_MASK and SLICE_COUNT
+writes as the packet leaves S1, TARGET and STATUS writes at the credit
+decision. Every request therefore sees exactly the writes ahead of it in
+the stream, and a read returns the value after every earlier write.
+Requests that are already waiting keep the target they were given.
+
+Read replies and the error responses of requests that match no region
+enter the response queue at the credit decision. Responses leave in stream
+order among themselves and with the requests that find a credit.
 
 
 Credits and retries
@@ -382,31 +387,32 @@ yet sent and a retried list R[t] of sends that the mesh retried.
 
 - Every credit return for t (msh_crd_valid with msh_crd_target = t)
   increments C[t]. A credit that would take C[t] above 15 is dropped.
-- A request for t is sent at once (kind 0) when W[t] and R[t] are empty,
-  C[t] > 0, a retry slot is free in a bank it may take, and its egress
-  slot is open. The slot is open when no send from W or R is picked in the
-  cycle of the decision or was picked two cycles before, no send to t was
-  picked in the cycle before, and no response holds a reservation for it.
-  Otherwise the request joins the tail of W[t] and is sent from there.
+- A request for t finds a credit when, at its credit decision, W[t] holds
+  no request (a request taken from W[t] counts until its flit has left the
+  request buffer's pipeline for the egress), R[t] holds at most one
+  request, C[t] is larger than the number of requests in R[t], and the
+  4-entry credited queue holds fewer than four requests at the start of
+  that cycle. It then spends its credit at once and waits for the egress
+  in the credited queue, and if R[t] holds a request, or a re-send of t
+  was picked in the two cycles before, it leaves after those re-sends.
+  Otherwise it joins the tail of W[t] and is sent from there (kind 0).
 - A target with R[t] not empty and C[t] > 0 re-sends the head of R[t]
   (kind 1). A target with R[t] empty, W[t] not empty and C[t] > 0 sends the
-  head of W[t] (kind 0). Each send spends one credit. Targets take turns,
-  round robin.
+  head of W[t] (kind 0). Each send spends one credit. Re-sends come first,
+  and targets take turns within each kind, round robin.
 - Every send holds a retry slot, named by msh_out_tag, until the mesh
   answers it. An accept (msh_rsp_valid with msh_rsp_retry = 0) frees the
   slot. A retry (msh_rsp_retry = 1) puts the slot at the tail of R[t].
 - A re-send reuses its slot and tag. Its credit is the grant that the mesh
   returns later as an ordinary credit.
-- At most one send is committed per cycle, so sends never compete for
-  the egress. A response goes out in any cycle without a send. A response
-  at the head of the queue that has waited 12 cycles reserves the egress
-  four cycles ahead, so it leaves at most 16 cycles after it is first
-  offered.
-- Slot bank = tag[7]. Slots are taken alternately from the two banks
-  while both have room. A re-send whose slot lies in the bank that a send
-  from W writes at the re-send's read edge is held back one cycle. While
-  a re-send is held that way, no new send takes a slot in its bank until
-  the re-send of the lowest-numbered held target has been picked.
+- The egress injects, in this order: a re-send, which is never held back
+  once picked; a response that has waited 12 cycles at the head of the
+  queue; the oldest request that found a credit and is free to go, once
+  the responses that entered the queue before it have left; a response;
+  the sends from W, in pick order.
+- A send takes its retry slot (tag) as it leaves. Slot bank = tag[7]. The
+  slot lies in the bank that no re-send reads in that cycle, and the banks
+  alternate otherwise. A send waits while that bank has no free slot.
 
 Order
 -----
@@ -414,23 +420,32 @@ Order
 - First sends to one target leave in arrival order.
 - Re-sends to one target leave in the order of their retries, one per
   credit.
-- No first send to t is committed while R[t] holds a request. A retry
+- No first send to t is committed while R[t] holds more than one request.
+  A first send committed while R[t] holds one, or up to two cycles after a
+  re-send of its target was picked, leaves after that re-send. A retry
   enters R[t] two clk_mesh edges after the cycle in which msh_rsp_valid
   carries it, and a first send already committed then still leaves. A
   retry can therefore be followed by a first send of its target whose
-  msh_out_valid cycle is up to five cycles after the retry's
-  msh_rsp_valid cycle. Every later first send to t leaves after the
+  msh_out_valid cycle comes after the re-send, or up to six cycles after
+  the retry's msh_rsp_valid cycle from the credited queue within the
+  traffic condition. Every later first send to t leaves after the
   re-send.
-- Order between different targets is free. So is the order between
-  responses (kinds 2 and 3) and sends. Responses leave in stream order
-  among themselves.
+- Order between different targets is free. Responses (kinds 2 and 3)
+  leave in stream order among themselves. Between responses and sends the
+  order is free, although the egress keeps responses and credited
+  requests in stream order except where section Credits and retries lets
+  one pass the other.
+- The order between a re-send and a first send of its target that was
+  committed before the retry reached R[t] is free.
+- Sends from W have no latency bound. While credited requests, re-sends
+  and responses fill every egress cycle, they wait.
 
 Admission
 ---------
 
 The front end admits a flit from the FIFO only while the free entries of
 the 512-entry request buffer exceed the requests in S1 to S4, and
-while the 4-entry response queue cannot overflow. No request is ever
+while the 8-entry response queue cannot overflow. No request is ever
 dropped, and the request buffer can fill to exactly 512. When admission
 waits, the FIFO fills and agt_req_ready falls.
 
@@ -506,33 +521,43 @@ correct and the testbench must accept both.
    * - Two requests for one target in consecutive cycles
      - The second sees the first's credit decrement. Both leave in arrival
        order. If the first waits in W[t], the second joins behind it.
-   * - A new request for t while t sends from W[t] or R[t] in the same
-       cycle
-     - The new request joins the tail of W[t], because W[t] or R[t] was not
-       empty. Nothing else changes.
-   * - A new request that finds a credit and empty lists while another
-       send holds its egress slot (a pick in the same cycle or two cycles
-       before, a pick of the same target one cycle before, or a response
-       reservation)
-     - The request joins W[t] and leaves from there as kind 0 a few cycles
-       later. Only the timing shows it.
+   * - A new request for t while t sends from W[t] in the same cycle, or
+       while a request taken from W[t] has not yet left for the egress
+     - The new request joins the tail of W[t] and leaves after it. Nothing
+       else changes.
+   * - A new request that finds a credit while other sends are picked or
+       waiting for the egress
+     - The request goes to the credited queue. The egress takes it ahead of
+       every send from W, so only re-sends and earlier credited requests or
+       responses go before it.
    * - A retry for t, and a first send to t committed before the retry
        reached R[t]
-     - The first send leaves, up to five cycles after the retry's
-       msh_rsp_valid cycle. First sends committed after the retry reached
-       R[t] leave after its re-send.
-   * - A retry and its grant for t in one cycle, then a new request for t
-     - R[t] holds the retried request while C[t] > 0 for a few cycles. The
-       new request joins W[t] and leaves after the re-send, as any request
-       that finds a retried request of its target does. The request
-       latency limit applies only with W[t] and R[t] empty.
+     - The first send leaves, before or after the re-send (the order is
+       free). From the credited queue it leaves at most six cycles after
+       the retry's msh_rsp_valid cycle within the traffic condition, and
+       from W it has no bound. First sends committed after the retry
+       reached R[t] leave after its re-send.
+   * - A retry and its grant for t arriving 0 to 2 cycles after a new
+       request for t shows in the synchronized pointer, with C[t] = 1 and
+       empty lists
+     - At the new request's decision the retried request is in R[t] or
+       already picked, and the grant has raised C[t] to 2, so the request
+       finds a credit. It leaves after the re-send, within the request
+       latency limit.
+   * - A new request for t while R[t] holds a retried request that has no
+       credit yet
+     - The request joins W[t] and leaves after the re-send. It found no
+       credit, because the credit in C[t] belongs to the retried request.
    * - A credit for t and a send for t in the same cycle
      - Both apply, so C[t] ends where it started.
-   * - A request for t at the credit decision with C[t] = 0 and empty
-       lists, and a credit for t in the same cycle
-     - Order is free. The request goes out as kind 0, either directly or
-       from W[t] with that credit. The latency limit does not apply,
-       because the request found no credit.
+   * - A request for t at the credit decision (cycle d) with C[t] = 0 and
+       empty lists, and a credit for t whose msh_crd_valid cycle is d - 2
+       or d - 1
+     - The request goes out as kind 0, from the credited queue when the
+       credit came at d - 2 (it enters the count at d) and from W[t] when
+       it came at d - 1. The testbench may accept either. The latency limit
+       applies only in the first case, where the request finds the
+       credit.
    * - A pop and an append on one list in one cycle, the list holding one
        entry (W[t] or R[t])
      - The popped entry leaves. The appended entry becomes the head and
@@ -544,11 +569,9 @@ correct and the testbench must accept both.
        to exactly 512.
    * - A send's retry-buffer write and a re-send's read on one bank at one
        edge
-     - Never. The re-send is held back one cycle, and while it is held no
-       new send takes a slot in its bank until the re-send of the
-       lowest-numbered held target has been picked. At the ports this shows
-       only as timing and in msh_out_tag[7]. A send with no free slot in an
-       allowed bank waits in W[t].
+     - Never. The send takes its slot in the other bank. At the ports this
+       shows only in msh_out_tag[7]. A send whose bank has no free slot
+       waits in its queue, and a response may leave in its place.
    * - One retry slot
      - A tag belongs to one send from its commitment until its accept. A
        re-send keeps the tag. Two outstanding sends never share a tag. A
@@ -562,10 +585,10 @@ correct and the testbench must accept both.
        the pick, else on the head of W[t], else on a direct send. A request
        is re-sent once for each retry, never twice.
    * - A configuration write and requests in flight
-     - The write commits when S2 to S4 and the credit decision hold no
-       request. Requests ahead of it in the stream use the old
-       values, those behind it the new ones. Requests already in W keep
-       their target.
+     - The packet moves down the pipeline without waiting, and the write
+       takes effect in the stage that reads the register. Requests ahead
+       of it in the stream use the old values, those behind it the new
+       ones. Requests already in W keep their target.
    * - A configuration read and earlier writes
      - The read returns the value after every earlier write. Its response
        may leave after sends of later requests.
@@ -622,11 +645,30 @@ The testbench prints these figures. The Gray write pointer is registered
 at the clk_agent edge that accepts a flit and passes two flops on
 clk_mesh, so at the ports the synchronized pointer shows the flit at the
 second rising clk_mesh edge after that agent edge (simulation has no
-metastability to add a third). The request latency counts clk_mesh cycles
-from the cycle that starts at that edge to the cycle in which msh_out_valid
-shows the flit. The re-send latency counts from the cycle in which
-msh_crd_valid carries the grant to the cycle in which msh_out_valid shows
-the re-send.
+metastability to add a third). An agent edge that coincides with a clk_mesh
+edge counts as before it. That cycle is e0, and the request's credit
+decision is in cycle e0 + 4. The request latency counts clk_mesh cycles
+from e0 to the cycle in which msh_out_valid shows the flit. A re-send is
+due in the later of the msh_rsp_valid cycle of its retry and the
+msh_crd_valid cycle of its grant, where the mesh's grants for t belong to
+t's retries in retry order. A credit that arrives while R[t] holds
+requests serves the oldest of them, so a re-send can leave before its own
+grant. The re-send latency counts from the due cycle to the cycle in which
+msh_out_valid shows the re-send.
+
+The bounds hold under this traffic condition, which the specification
+derives in its section Latency bounds:
+
+- flits are accepted at most once per clk_agent cycle of 1.25 ns, so at
+  most floor(0.8 n) + 1 flits show in any n consecutive clk_mesh cycles;
+- at most one re-send becomes due in any five consecutive clk_mesh cycles
+  (for the re-send bound alone, at most two in any two consecutive
+  cycles);
+- each retry bank has a free slot (a tag with that value of bit 7 that is
+  not outstanding), which holds whenever fewer than 128 sends are
+  outstanding;
+- admission does not wait: W holds fewer than 508 requests over all
+  targets, and at most eight responses are queued or in the pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -636,16 +678,13 @@ the re-send.
      - Definition
      - Limit
    * - request_latency_cycles
-     - clk_mesh cycles from the cycle in which the synchronized write
-       pointer shows the flit to the cycle with msh_out_valid and that
-       flit, for a request that finds a credit on an idle egress (C[t] > 0
-       and W[t] and R[t] empty at the credit decision), taking the largest
-       over the run's requests
+     - the largest request latency over the run's requests that find a
+       credit (section Credits and retries) while the traffic condition
+       holds, from e0 to their injection
      - at most 9
    * - resend_latency_cycles
-     - clk_mesh cycles from the msh_crd_valid cycle of the grant to the
-       msh_out_valid cycle of the re-send (kind 1) on an idle egress, taking
-       the largest over the run's re-sends
+     - the largest re-send latency over the run's re-sends that become due
+       while the traffic condition holds
      - at most 7
    * - ingress_pct
      - accepted flits per agent cycle, in percent, over at least 1,000

@@ -141,7 +141,8 @@ Units
      - 64 entries of mesh node ID (8 bits) and credit limit
    * - credit_ctrl
      - per target the credit count C, waiting list W and retried list R,
-       with the send decision and the ready-target scheduler
+       with the send decision, the credited and dequeue queues and the
+       ready-target scheduler
    * - request_buffer
      - 512 entries, 4 banks of 128 x 128 bits (8 SRAMs), per-target linked
        lists, a free bitmap and one reserved row per bank
@@ -149,10 +150,10 @@ Units
      - 256 entries, 2 banks of 128 x 128 bits (4 SRAMs), slot owners,
        free bitmaps, per-target held counts and retried lists
    * - egress_arbiter
-     - one injection per mesh cycle from re-send, dequeue, direct send and
-       response
+     - one injection per mesh cycle from re-send, credited queue, response
+       and dequeue queue
    * - config_regs
-     - in-band configuration writes and reads, response queue
+     - in-band configuration writes and reads, 8-entry response queue
    * - fill_pipe
      - 512-bit fill bus and valid, exactly two register stages on clk_mesh
    * - wrappers
@@ -185,15 +186,15 @@ pointer shows it (e0).
    * - e3
      - S3
      - priority select of the region, first two steps of the modulo.
-       A request that matches no region leaves here for the response
-       queue.
+       A request that matches no region goes on as a bubble and enters
+       the response queue at the decision.
    * - e4
      - S4
      - last two steps of the modulo, target index
    * - e5
      - decision
-     - credit decision (64-way select, zero test, decrement), retry slot
-       allocation, direct send or enqueue
+     - credit decision (64-way select, credit and retried-list test,
+       decrement), credited queue or enqueue
    * - e6
      - egress
      - node lookup and arbitration into the injection register
@@ -201,9 +202,10 @@ pointer shows it (e0).
 The credit loop (target index, 64-way select of C, zero test, decrement)
 closes within one cycle, so of two back-to-back requests to one target the
 second sees the first's decrement. The count register itself takes a
-cycle's credit and spend one edge late, and the zero test works from the
-stored count and the two pending flags. List emptiness is taken the same
-way from the list counts.
+cycle's credit and spends one edge late, and the decision works from the
+stored count, the pending credit flag and the pending spend count (0 to
+2, since a re-send and a request of one target can both spend in one
+cycle). List emptiness is taken the same way from the list counts.
 
 The modulo divides hash[11:2] by the slice count over four (10, 11 or 12),
 because every legal slice count is a multiple of four and the two low hash
@@ -212,43 +214,86 @@ seven quotient bits reduce any hash. They are taken two at a time against
 one, two and three times the divisor, two steps in S3 and one step of two
 bits and one of a single bit in S4.
 
-Sends from the buffers
-----------------------
+Sends and the egress
+--------------------
 
-A send from a list goes through its own pipeline. A pick in cycle c pops
-its list in c+1, the SRAM reads at edge c+2, the flit is captured at c+3
-and injected at c+4. The request buffer keeps each list's second entry in
-a register next to its head, so back-to-back pops of one list need only one
-next-pointer lookup per cycle.
+Every flit leaves through the injection register, one per mesh cycle. Four
+sources feed it.
+
+- Re-sends, from the retry buffer. A pick in cycle c pops R[t] in c+1, the
+  SRAM reads at edge c+2, the flit is captured at c+3 and injected at c+4.
+  A re-send always takes its injection edge, so nothing ever holds a
+  re-send back once it is picked.
+- The credited queue, four entries of flit and target in flops, oldest
+  first. A request that finds a credit at the decision (cycle d) is
+  written into it at d+1 and can be injected at d+2. The queue takes a
+  request only while it holds fewer than four at the start of the cycle.
+- The response queue of config_regs (configuration read replies and error
+  responses).
+- The dequeue queue, four entries in flops. A dequeue pick in cycle c pops
+  W[t] in c+1, the request buffer reads at edge c+2 and captures the flit
+  at c+3. The flit is injected at c+4 if the egress takes it then, and
+  otherwise waits in the dequeue queue.
+
+In each cycle the egress takes, for the next edge, the first of these that
+can go:
+
+1. the re-send picked four cycles before;
+2. the response at the head of the response queue, once it has waited 12
+   cycles at the head;
+3. the oldest entry of the credited queue that is free to go, that is,
+   every response that entered the response queue before it has left and
+   it is not held behind a re-send of its target (section Credits and
+   retries);
+4. the response at the head of the response queue;
+5. the head of the dequeue queue, or the flit just captured when that
+   queue is empty.
+
+Read replies and error responses enter the response queue from the
+decision stage, as credited requests enter theirs, so the two leave in
+stream order, except that a held credited request lets younger requests
+and responses pass and a response that has waited 12 cycles passes
+credited requests. A held entry holds every later entry of its own
+target as long, so first sends of one target keep their order.
+
+A send (kind 0, from the credited or the dequeue queue) takes its retry
+slot in the cycle before its injection edge and writes its flit into the
+retry buffer at that edge. It can go only if the retry bank that no
+re-send reads at that edge has a free row. With no re-send reading, the
+send takes the bank other than the last one taken, or the last one when
+the other is full. A re-send reuses its slot.
+
+The request buffer keeps each list's second entry in a register next to
+its head, so back-to-back pops of one list need only one next-pointer
+lookup per cycle. A dequeue is picked only while the picks in its three
+pipeline stages and the dequeue queue's entries number fewer than four,
+so the queue never overflows and a list still drains at one flit per
+cycle.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Send
-     - Commitment
+     - Commitment (credit spent)
      - SRAM access
-     - Injection
-   * - direct send (decision in cycle d)
+     - Injection, earliest
+   * - credited request (decision in cycle d)
      - d
-     - retry buffer write at d+2
+     - retry buffer write at injection
      - d+2
    * - dequeue from W[t] (pick in cycle c)
      - c
-     - request buffer read at c+2, retry buffer write at c+4
+     - request buffer read at c+2, retry buffer write at injection
      - c+4
    * - re-send from R[t] (pick in cycle c)
      - c
      - retry buffer read at c+2
-     - c+4
+     - exactly c+4
    * - enqueue into W[t] (decision in cycle d)
      - no send
      - request buffer write at d+3
      -
-
-Every send stores its flit in its retry slot at its injection edge, a
-direct send from the decision stage's flit register and a dequeue from the
-request buffer's capture register.
 
 Credits and retries
 -------------------
@@ -261,47 +306,109 @@ retried request of t first. With one pool per target a grant cannot be
 stranded, whatever order a credit and a retry arrive in.
 
 - Every credit return for t increments C[t]. The credit is registered at
-  the port (g1) and enters the count at g2 with no bypass, so the
-  scheduler can pick on a grant in the cycle that starts at g2.
-- At most one send is committed per cycle. The scheduler picks a re-send
-  for a target with R[t] not empty and C[t] > 0 if there is one, and
-  otherwise a dequeue for a target with W[t] not empty, R[t] empty and
-  C[t] > 0. Each class is round robin over the targets, and either pick
-  spends one credit.
-- A new request for t at the decision is sent directly only if W[t] and
-  R[t] are empty, C[t] > 0, a retry slot is free in an allowed bank and
-  the egress is open to it. The egress is open when no pick and no
-  response reservation is made in that cycle, none was made two cycles
-  before (that slot is the direct send's), and no pick of t was made in
-  the cycle before (that send would leave after the direct one).
-  Otherwise the request is appended to W[t]. The pipeline never stalls on
-  a busy egress while the request buffer has room.
-- A send is committed only together with its retry slot (at the decision
-  for a direct send, at the pick for a dequeue), so a committed send never
-  waits.
+  the port (g1) and enters the count at g2. A re-send may spend it in the
+  cycle that starts at g1, so a re-send whose retry came first is
+  injected five cycles after its grant's port cycle. The credit decision
+  of a request sees it from g2.
+- The scheduler makes at most one pick per cycle. It picks a re-send for
+  a target with R[t] not empty and C[t] > 0 if there is one, and otherwise
+  a dequeue for a target with W[t] not empty, R[t] empty and C[t] > 0, if
+  the dequeue path has room. Each class is round robin over the targets,
+  and either pick spends one credit.
+- A new request for t at the decision goes to the credited queue when
+  all of these hold, and otherwise joins the tail of W[t]:
+
+  - W[t] is empty and no request taken from W[t] is still on its way to
+    the egress (in the three pick stages or the dequeue queue);
+  - R[t] is empty and C[t] is at least 1, or R[t] holds exactly one
+    request and C[t] is at least 2, so that the request never takes the
+    credit of a retried request;
+  - the credited queue holds fewer than four requests.
+
+  Its credit is spent at the decision. A request and a re-send of one
+  target can both spend in one cycle, so the count takes up to two spends
+  at an edge.
+- A request that goes to the credited queue while R[t] holds a request,
+  or while a re-send of t picked in one of the two cycles before is still
+  on its way, is held in the queue until those re-sends have been
+  injected (at most three, counted as they leave), so it leaves after
+  them. Entries of other targets pass it.
 - An accept frees the slot. A retry appends the slot to R[t].
 - A pop and an append on one list in the same cycle are bypassed. When the
   pop takes the last entry, the appended slot becomes the head. Emptiness
   comes from a per-list count that both update, never from a next pointer.
-- The commitments above never put two sends into one egress slot. A
-  response takes any cycle without a send. When the response at the head
-  of the queue has waited 12 cycles, it reserves the slot four cycles
-  ahead (no pick in that cycle and no direct send into that slot), so a
-  response leaves at most 16 cycles after it is first offered.
 
-First sends to a target leave in arrival order. Re-sends leave in retry
-order, one per credit, and so follow the credit-grant order. The rule that
-no first send to t is committed while R[t] holds a request applies at
-commitment. A retry reaches R[t] two edges after it arrives at the port,
-so a first send committed before that still leaves, as late as five cycles
-after the retry arrived.
+First sends to a target leave in arrival order. The credited queue lies
+ahead of the dequeue queue at the egress, and both wait for the same
+retry-slot rule, so a request that reached W[t] after a credited request of
+t never leaves before it. Re-sends leave in retry order, one per credit,
+and so follow the credit-grant order. No first send to t is committed while
+R[t] holds more than one request, and a first send committed while R[t]
+holds one leaves after its re-send. A retry reaches R[t] two
+edges after it arrives at the port, so a first send committed before that
+still leaves, before or after the re-send: their order is free. Within the
+traffic condition a credited first send leaves at most five cycles after
+its decision, so at most six cycles after the retry's port cycle. A send
+from W has no bound while credited requests and re-sends fill the egress.
 
-R[t] can hold a request while C[t] > 0 for a few cycles. This happens when
-a retry and its grant arrive together, and when a re-send is held back by a
-write to its bank. A request for t that arrives then joins W[t] and waits
-for the re-send. Order and credits stay correct, and only the latency of
-that request grows. A request that finds a credit with W[t] and R[t] empty
-is never held behind a retried one.
+Latency bounds
+--------------
+
+A request that finds a credit (section Credits and retries: the first
+two conditions at its decision, with room in the credited queue, which
+the traffic condition below guarantees) is sent from the credited queue.
+Its synchronized pointer shows it at e0, it is at the decision in cycle
+e0+4 and it reaches the injection register six cycles after e0 when
+nothing is ahead of it. A re-send whose grant comes after its retry is
+picked in the cycle that starts at g1 and injected five cycles after the
+grant's port cycle. One whose retry comes after its credit is picked two
+cycles after the retry's port cycle, when the retry has reached R[t], and
+injected six cycles after it. The bounds of 9 and 7 cycles leave three
+and at least one cycles of wait.
+
+No scheduler meets both bounds when granted re-sends and credited requests
+ask for more than one flit per mesh cycle, so each bound holds under a
+traffic condition on the mesh's returns. We count a re-send as due in the
+port cycle of its retry or of the credit that it spends, whichever is
+later.
+
+- Re-send bound. Re-sends wait only for other re-sends. With at most two
+  re-sends due in any two consecutive cycles, at most one re-send is ever
+  left over from one cycle to the next. A cycle with two new re-sends is
+  followed by one with none, so the one left over is picked in that next
+  cycle, whatever the round robin prefers. Every re-send is therefore
+  picked at most one cycle after it could first be, and injected at most
+  7 cycles after it is due.
+- Request bound. A credited request waits only for earlier credited
+  requests and responses, which leave in stream order, and for re-sends.
+  Take at most one re-send due in any five consecutive cycles, and flits
+  accepted at most once per clk_agent cycle of 1.25 ns. In any n
+  consecutive mesh cycles the synchronized pointer then shows at most
+  floor(0.8 n) + 1 flits (the + 1 for a synchronizer that resolves late),
+  and at most ceil(0.2 n) re-sends are due. Let a credited request that is
+  not held wait w cycles, at the end of a run of m + w cycles in which
+  every injection is a re-send, a credited request or a response ahead of
+  it, where m counts the cycles up to its earliest slot. Every flit
+  injected in that run became ready in it, so
+  m + w <= floor(0.8 m) + 1 + ceil(0.2 (m + w)) <= m + 0.2 w + 1.8, which
+  gives w <= 2 and a latency of at most 8. The same count keeps every
+  response below an age of 12. A held request does not delay requests of
+  other targets, which pass it. It is held behind a re-send of its own
+  target picked at d - 2 to d, and under the condition that re-send is
+  picked at d at the latest, since it had its credit before. It is the one
+  re-send due in its five-cycle window, so the request leaves in the first
+  slot after it that the flits ahead of the request leave free, at d + 5
+  or, behind at most two of them that also wait for their earliest slot,
+  no later than the not-held bound. Every credited request is therefore
+  injected at most 9 cycles after e0, and the credited queue holds at most
+  three requests.
+- Both bounds also need a free retry row in the bank that the re-send of
+  that edge does not read. Both banks have one whenever fewer than 128
+  sends are outstanding, and otherwise whenever each bank's tags (tag[7])
+  are not all outstanding.
+
+Without these conditions both kinds of send still leave in order and no
+flit is lost. Only the latency grows.
 
 Buffer banks
 ------------
@@ -351,22 +458,16 @@ in +test=credits, and every random run), not by a model.
 
 Retry buffer (bank = slot[7], row = slot[6:0]):
 
-- A retry slot is allocated at commitment, alternating between the banks
-  when both have a free slot and are allowed. The slot's owner target and
-  the target's count of held slots are written one cycle later, when the
-  target index is registered, and no response can name the slot before
-  its send leaves. An accept frees the slot at once and lowers the held
-  count one cycle later.
-- Writes come only at injection edges, so the one conflict is a dequeue
-  picked two cycles before a re-send, whose write falls on the re-send's
-  read edge. A re-send from that bank is held back one cycle. A target
-  whose R head is not known yet (its list is popped in that cycle, after a
-  pick in the cycle before) is held back while such a write is pending,
-  whatever its bank.
-- When a re-send is held back by a write to its bank, that bank takes no
-  new sends until the re-send of the lowest-numbered held target is
-  picked, so a re-send cannot starve under load. With no slot free in an
-  allowed bank, no send is committed.
+- A send takes its retry slot in the cycle before its injection edge,
+  from the bank that the re-send picked two cycles before does not read
+  at that edge. With no re-send reading, the banks alternate. The slot's
+  owner target and the target's count of held slots are written one cycle
+  later, and no response can name the slot before its send leaves. An
+  accept frees the slot at once and lowers the held count one cycle later.
+- Writes come only at injection edges and reads only two edges after a
+  re-send pick, and the write always takes the other bank, so a re-send is
+  never held back. With no free row in that bank, the send waits and the
+  egress may take a response instead.
 
 Counts cover their whole range. A W count takes 10 bits (0 to 512), an R
 count 9 bits and a held count 9 bits (0 to 256). The next-pointer arrays,
@@ -380,18 +481,32 @@ Configuration
 -------------
 
 Configuration arrives as packets in the request stream (bit 127 set). A
-packet waits in S1 until S2, S3, S4 and the decision stage hold no
-request, then commits in one cycle, so every request sees exactly the
-writes ahead of it in the stream. Requests already in W keep the target
-they were given. A read is answered on the egress through the response
-queue. The same queue carries the error responses for requests that match
-no region, which leave the pipeline at S3. Writes to a target's node or
-limit are refused while that target is busy.
+packet moves down S1, S2, S3, S4 and the decision stage one stage per
+cycle, as a request does, and never waits. Each write takes effect in the
+stage that reads the register, so every request sees exactly the writes
+ahead of it in the stream.
+
+- REGION_BASE, REGION_LIMIT, REGION_CTRL, HASH_MASK and SLICE_COUNT are
+  written at the edge at which the packet leaves S1, and a read of them
+  takes its value at that edge. Base, limit and mask are read by S1 and
+  the region control by S2, so a request ahead has used the old values
+  and a request behind uses the new ones. S3 and S4 divide by the slice
+  count, so each request carries the slice count that it saw in S2 down
+  to S4.
+- TARGET[t] and STATUS are written and read when the packet reaches the
+  decision stage. A refused SLICE_COUNT write sets STATUS[1] there too.
+- Every read reply and every error response for a request that matches
+  no region enters the response queue from the decision stage, so
+  responses keep stream order. A request that matches no region passes
+  S4 and the decision stage without spending anything.
+
+Requests already in W keep the target they were given. Writes to a
+target's node or limit are refused while that target is busy.
 
 Busy (bit 32 of TARGET[t]) is a register. It rises at the edge after a
-request for t reaches the decision, so a write that commits behind that
-request sees it, and it falls one to two cycles after the last update of
-t's credit count, lists or held slots.
+request for t reaches the decision, so a write that reaches the decision
+behind that request sees it, and it falls one to two cycles after the last
+update of t's credit count, lists or held slots.
 
 Pass-through
 ------------
@@ -579,9 +694,8 @@ round trip is 6 agent cycles, which leaves two entries of margin. Eight is
 also a power of two, as the Gray pointers need.
 
 The read side runs at 1.0 GHz against 0.8 GHz writes, so it has 0.25 of a
-mesh cycle to spare per agent flit. A configuration write holds S1 for at
-most four cycles, so ingress stays at one flit per agent cycle as long as
-configuration packets are at most one in 16 flits (16 x 0.25 = 4).
+mesh cycle to spare per agent flit. Configuration packets move down the
+pipeline like requests and never hold S1, so they cost ingress nothing.
 
 Latency
 -------
@@ -601,21 +715,25 @@ Latency
      - 3 cycles
      - 6 cycles
    * - re-send, credit grant to injection register
-     - g1 to g6, 6 cycles
+     - g1 to g5, 5 cycles
+     - 7 cycles
+     - 2 cycles
+     - see below
+   * - re-send, retry after its credit, retry to injection register
+     - 6 cycles
      - 7 cycles
      - 1 cycle
-     - 6 cycles
+     - see below
 
-A re-send registers the grant at the port (g1), and the grant enters the
-credit count at g2 with no bypass. The scheduler picks the re-send in the
-cycle that starts at g2, the list is popped at g3, the retry buffer is read
-at g4, the flit is captured at g5 and injected at g6. The plan had four
-cycles (g1 to g4), with the grant usable in the cycle after g1 and the read
-issued at g2. The RTL adds one cycle for the grant to enter the count and
-one for the pop, which leaves one spare cycle against the specification's
-limit. The measured figures are request_latency_cycles and
-resend_latency_cycles of the latency run (+test=latency). The remaining
-spare cycles are kept for timing fixes.
+A re-send registers the grant at the port (g1) and may spend it at once.
+The scheduler picks the re-send in the cycle that starts at g1, the list is
+popped at g2, the retry buffer is read at g3, the flit is captured at g4
+and injected at g5. The plan had four cycles (g1 to g4), with the read
+issued at g2; the RTL adds one for the pop. A retry reaches R[t] two edges
+after its port cycle, so a re-send whose credit came first takes six
+cycles. The spare cycles cover the waits that section Latency bounds
+derives. The measured figures are request_latency_cycles and
+resend_latency_cycles of the bench runs.
 
 Request buffer
 --------------
@@ -634,7 +752,7 @@ Request buffer
   free count needs 10 bits (0 to 512), list pointers 9 bits and list counts
   10 bits.
 
-Responses wait in a 4-entry response queue, and a flit enters S1 only
+Responses wait in an 8-entry response queue, and a flit enters S1 only
 while the queue cannot overflow. Configuration reads and error responses
 share it, so they leave in stream order.
 

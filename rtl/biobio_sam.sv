@@ -50,22 +50,29 @@ module biobio_sam #(
   logic         admit;
   logic         s1_valid;
   logic [127:0] s1_flit;
+  logic         s1_read;
+  logic         s1_write;
   logic         s1_request;
-  logic         s1_release;
+  logic         s1_response;
   logic         s2_valid;
   logic [127:0] s2_flit;
+  logic         s2_request;
+  logic         s2_response;
   logic         s3_valid;
   logic [127:0] s3_flit;
+  logic         s3_packet;
   logic         s3_mapped;
   logic         s3_unmatched;
-  logic         s4_valid;
+  logic         s3_response;
+  logic         s4_request;     // mapped request at the decision
+  logic         s4_unmatched;
+  logic         s4_packet;
   logic [127:0] s4_flit;
   logic [5:0]   s4_target;
-  logic         s5_valid;
+  logic         s4_response;
   logic         s2_clk;
   logic         s3_clk;
   logic         s4_clk;
-  logic         pipeline_busy;
   logic [2:0]   request_count;
   logic [2:0]   response_pending;
   logic [3:0]   response_total;
@@ -80,7 +87,7 @@ module biobio_sam #(
   logic [5:0]   slice_triple;
 
   // CONFIGURATION
-  logic         commit;
+  logic [63:0]  s1_read_value;
   logic         region_write_base;
   logic         region_write_limit;
   logic         region_write_control;
@@ -99,7 +106,7 @@ module biobio_sam #(
   logic [7:0]   response_dest;
   logic [1:0]   response_kind;
   logic         response_taken;
-  logic [2:0]   response_count;
+  logic [3:0]   response_count;
   logic [9:0]   buffer_free;
 
   assign scan_out = 16'd0;
@@ -153,46 +160,56 @@ module biobio_sam #(
     .words             (fifo_words),
     .read_pointer_gray (read_pointer_gray),
     .admit             (admit),
-    .s1_release        (s1_release),
     .s1_valid          (s1_valid),
     .s1_flit           (s1_flit)
   );
 
+  // FLIT KINDS
+  // Bit 127 marks a configuration packet and bit 126 a write. A request is
+  // known to match a region from S3 on.
+  assign s1_read      = s1_valid & s1_flit[127] & ~s1_flit[126];
+  assign s1_write     = s1_valid & s1_flit[127] & s1_flit[126];
+  assign s1_request   = s1_valid & ~s1_flit[127];
+  assign s2_request   = s2_valid & ~s2_flit[127];
+  assign s3_packet    = s3_valid & s3_flit[127];
+  assign s3_mapped    = s3_valid & ~s3_flit[127] & region_hit;
+  assign s3_unmatched = s3_valid & ~s3_flit[127] & ~region_hit;
+
   // S1 ADMISSION
   // A flit enters S1 only while every request in S1 to S4 could still find
   // a request-buffer entry and every possible response a queue entry.
-  assign s1_request       = s1_valid & ~s1_flit[127];
-  assign s3_mapped        = s3_valid & region_hit;
-  assign s3_unmatched     = s3_valid & ~region_hit;
-  assign request_count    = 3'(s1_request) + 3'(s2_valid) + 3'(s3_mapped) + 3'(s4_valid);
-  assign response_pending = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_unmatched);
-  assign response_total   = 4'(response_count) + 4'(response_pending);
-  assign admit            = (buffer_free > 10'(request_count)) & (response_total < 4'd4);
-
-  // S1 RELEASE
-  // Requests always move on, and a configuration packet waits for its commit
-  assign pipeline_busy = s2_valid | s3_valid | s4_valid | s5_valid;
-  assign s1_release    = s1_request | commit;
+  // Writes never answer, and requests before S3 may still miss every region.
+  assign s1_response      = s1_valid & ~s1_write;
+  assign s2_response      = s2_valid & ~(s2_flit[127] & s2_flit[126]);
+  assign s3_response      = s3_unmatched | (s3_packet & ~s3_flit[126]);
+  assign s4_response      = s4_unmatched | (s4_packet & ~s4_flit[126]);
+  assign request_count    = 3'(s1_request) + 3'(s2_request) + 3'(s3_mapped) + 3'(s4_request);
+  assign response_pending = 3'(s1_response) + 3'(s2_response) + 3'(s3_response) + 3'(s4_response);
+  assign response_total   = response_count + 4'(response_pending);
+  assign admit            = (buffer_free > 10'(request_count)) & (response_total < 4'd8);
 
   // STAGE VALIDS
+  // Every flit moves one stage per cycle, configuration packets too
   always_ff @(posedge clk_mesh) begin
     if (mesh_reset) begin
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
-      s5_valid <= 1'b0;
+      s2_valid     <= 1'b0;
+      s3_valid     <= 1'b0;
+      s4_request   <= 1'b0;
+      s4_unmatched <= 1'b0;
+      s4_packet    <= 1'b0;
     end else begin
-      s2_valid <= s1_request;
-      s3_valid <= s2_valid;
-      s4_valid <= s3_mapped;
-      s5_valid <= s4_valid;
+      s2_valid     <= s1_valid;
+      s3_valid     <= s2_valid;
+      s4_request   <= s3_mapped;
+      s4_unmatched <= s3_unmatched;
+      s4_packet    <= s3_packet;
     end
   end
 
   // STAGE FLITS
   clock_gate u_s2_gate (
     .clk      (clk_mesh),
-    .enable   (s1_request | mesh_reset),
+    .enable   (s1_valid | mesh_reset),
     .scan_en  (scan_en),
     .gated_clk(s2_clk)
   );
@@ -206,16 +223,18 @@ module biobio_sam #(
 
   clock_gate u_s4_gate (
     .clk      (clk_mesh),
-    .enable   (s3_mapped | mesh_reset),
+    .enable   (s3_valid | mesh_reset),
     .scan_en  (scan_en),
     .gated_clk(s4_clk)
   );
 
+  // A read of a register that S1 owns takes its value as it leaves S1 and
+  // carries it to the decision in the packet's data bits
   always_ff @(posedge s2_clk) begin
     if (mesh_reset) begin
       s2_flit <= '0;
     end else begin
-      s2_flit <= s1_flit;
+      s2_flit <= {s1_flit[127:64], s1_read ? s1_read_value : s1_flit[63:0]};
     end
   end
 
@@ -273,11 +292,10 @@ module biobio_sam #(
     .clk                 (clk_mesh),
     .reset               (mesh_reset),
     .scan_en             (scan_en),
-    .s1_valid            (s1_valid),
-    .s1_header           (s1_flit[127:64]),
+    .s1_write            (s1_write),
+    .s1_address          (s1_flit[75:64]),
     .s1_data             (s1_flit[51:0]),
-    .pipeline_busy       (pipeline_busy),
-    .commit              (commit),
+    .s1_read_value       (s1_read_value),
     .region_write_base   (region_write_base),
     .region_write_limit  (region_write_limit),
     .region_write_control(region_write_control),
@@ -288,14 +306,15 @@ module biobio_sam #(
     .hash_mask           (hash_mask),
     .slice_divisor       (slice_divisor),
     .slice_triple        (slice_triple),
+    .decision_packet     (s4_packet),
+    .decision_error      (s4_unmatched),
+    .decision_flit       (s4_flit),
     .target_write        (target_write),
     .target_index        (target_index),
     .target_node         (target_node),
     .target_limit        (target_limit),
     .target_busy         (target_busy),
     .target_read_data    (target_read_data),
-    .error_valid         (s3_unmatched),
-    .error_flit          (s3_flit),
     .response_valid      (response_valid),
     .response_flit       (response_flit),
     .response_dest       (response_dest),
@@ -309,7 +328,7 @@ module biobio_sam #(
     .clk              (clk_mesh),
     .reset            (mesh_reset),
     .scan_en          (scan_en),
-    .req_valid        (s4_valid),
+    .req_valid        (s4_request),
     .req_flit         (s4_flit),
     .req_target       (s4_target),
     .buffer_free      (buffer_free),
@@ -329,6 +348,7 @@ module biobio_sam #(
     .response_flit    (response_flit),
     .response_dest    (response_dest),
     .response_kind    (response_kind),
+    .response_count   (response_count),
     .response_taken   (response_taken),
     .out_valid        (msh_out_valid),
     .out_flit         (msh_out_flit),

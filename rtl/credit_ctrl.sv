@@ -23,6 +23,7 @@ module credit_ctrl (
   input  logic [127:0]  response_flit,
   input  logic [7:0]    response_dest,
   input  logic [1:0]    response_kind,
+  input  logic [3:0]    response_count,  // entries held in the response queue
   output logic          response_taken,
   output logic          out_valid,
   output logic [127:0]  out_flit,
@@ -55,10 +56,6 @@ module credit_ctrl (
       above = above | (above << span);
     end
     return above;
-  endfunction
-
-  function automatic logic [TARGETS-1:0] lowest_target(input logic [TARGETS-1:0] value);
-    return value & ~mask_above(value);
   endfunction
 
   function automatic logic [5:0] target_of(input logic [TARGETS-1:0] onehot);
@@ -122,11 +119,11 @@ module credit_ctrl (
   logic [TARGETS-1:0] request_list_ready;
   logic [TARGETS-1:0] request_list_empty;
   logic [TARGETS-1:0] retry_list_ready;
-  logic [TARGETS-1:0] retry_list_blocked;
   logic [TARGETS-1:0] retry_list_empty;
+  logic [TARGETS-1:0] retry_list_one;
   logic [TARGETS-1:0] held_empty;
-  logic               retry_allocate_ok;
-  logic [7:0]         retry_allocate_slot;
+  logic               slot_ok;
+  logic [7:0]         slot;
   logic [127:0]       dequeue_flit;
   logic [127:0]       resend_flit;
   logic [7:0]         resend_tag;
@@ -134,31 +131,45 @@ module credit_ctrl (
   // CREDITS
   logic [TARGETS-1:0][3:0] credit;          // count with this cycle's pending updates
   logic [TARGETS-1:0]      credit_nonzero;
+  logic [TARGETS-1:0]      credit_two;      // enough for a re-send and a request in one cycle
   logic [TARGETS-1:0]      credit_again;    // still nonzero after a spend now
   logic [TARGETS-1:0]      credit_hit;
 
   // PICK PIPELINE
-  // A pick in cycle c pops its list in c+1, reads the SRAM at edge c+2,
-  // captures the flit at c+3 and injects at c+4. A direct send decided in
-  // cycle d injects at d+2, so it needs stage 2 empty.
-  logic               response_reserve;
+  // A pick in cycle c pops its list in c+1, reads the SRAM at edge c+2 and
+  // captures the flit at c+3. A re-send is injected at c+4; a dequeue then
+  // or later, from the dequeue queue.
   logic               stage1_resend;
   logic               stage1_dequeue;
-  logic               stage1_token;
   logic [TARGETS-1:0] stage1_onehot;
-  logic [7:0]         stage1_slot;
   logic [5:0]         stage1_target;
   logic               stage2_resend;
   logic               stage2_dequeue;
-  logic               stage2_token;
   logic [5:0]         stage2_target;
-  logic [7:0]         stage2_slot;
   logic               stage3_resend;
   logic               stage3_dequeue;
   logic [5:0]         stage3_target;
-  logic [7:0]         stage3_slot;
+
+  // DEQUEUE QUEUE
+  localparam int QUEUE_DEPTH = 4;
+
+  logic [QUEUE_DEPTH-1:0][127:0] dequeue_entry_flit;
+  logic [QUEUE_DEPTH-1:0][5:0]   dequeue_entry_target;
+  logic [QUEUE_DEPTH-1:0]        dequeue_entry_valid;
+  logic [1:0]                    dequeue_head;
+  logic [1:0]                    dequeue_tail;
+  logic [2:0]                    dequeue_count;
+  logic                          dequeue_room;
+  logic                          dequeue_valid;
+  logic [127:0]                  dequeue_out_flit;
+  logic [5:0]                    dequeue_out_target;
+  logic                          dequeue_taken;
+  logic                          dequeue_push;
+  logic                          dequeue_pop;
 
   // SCHEDULER
+  // Re-sends come first and are never held back. A dequeue is picked only
+  // while its pipeline and queue have room for it.
   logic [TARGETS-1:0] resend_ready;
   logic [TARGETS-1:0] dequeue_ready;
   logic [TARGETS-1:0] resend_mask;
@@ -168,16 +179,15 @@ module credit_ctrl (
   logic [TARGETS-1:0] pick_resend;
   logic [TARGETS-1:0] pick_dequeue;
   logic               any_resend;
-  logic               any_dequeue;
   logic               take_dequeue;
 
-  // the global conditions gate the class, not each target, to keep them
-  // off the arbiters' inputs
-  assign resend_ready  = credit_nonzero & retry_list_ready;
+  // A re-send may spend a credit in the cycle after the port registers it,
+  // one cycle before the count shows it.
+  assign resend_ready  = (credit_nonzero | credit_hit) & retry_list_ready;
   assign dequeue_ready = credit_nonzero & request_list_ready & retry_list_empty;
-  assign any_resend    = (|resend_ready) && !response_reserve;
-  assign any_dequeue   = (|dequeue_ready) && retry_allocate_ok && !response_reserve;
-  assign take_dequeue  = !any_resend && any_dequeue;
+  assign dequeue_room  = (3'(stage1_dequeue) + 3'(stage2_dequeue) + 3'(stage3_dequeue) + dequeue_count) < 3'(QUEUE_DEPTH);
+  assign any_resend    = |resend_ready;
+  assign take_dequeue  = !any_resend && (|dequeue_ready) && dequeue_room;
   assign resend_grant  = round_robin(resend_ready, resend_mask);
   assign dequeue_grant = round_robin(dequeue_ready, dequeue_mask);
   assign pick_resend   = any_resend ? resend_grant : '0;
@@ -197,80 +207,80 @@ module credit_ctrl (
     end
   end
 
-  // DIRECT SEND DECISION
+  // CREDIT DECISION
+  // A request finds a credit when W[t] holds nothing and a credit is left
+  // beyond R[t], which may hold one request. A request taken from W[t]
+  // counts until it has left the pick pipeline and the dequeue queue, so
+  // that a later request cannot pass it.
+  localparam int CREDITED_DEPTH = 4;
+
   logic [TARGETS-1:0] request_onehot;
-  logic [TARGETS-1:0] direct_open;
-  logic               follows_pick;
+  logic [TARGETS-1:0] credit_found;
+  logic               dequeue_pending;
+  logic [2:0]         credited_count;
   logic               direct;
   logic               enqueue;
 
-  assign request_onehot  = TARGETS'(1) << req_target;
-  assign direct_open     = credit_nonzero & request_list_empty & retry_list_empty;
+  assign request_onehot = TARGETS'(1) << req_target;
+  assign credit_found   = request_list_empty & ((retry_list_empty & credit_nonzero) | (retry_list_one & credit_two));
 
-  // A send or re-send picked last cycle for the same target leaves after
-  // this send would, so the request joins W[t] instead; first sends keep
-  // their order and stay behind the target's re-sends.
-  assign follows_pick = (stage1_resend || stage1_dequeue) && (|(stage1_onehot & request_onehot));
+  always_comb begin
+    dequeue_pending = (stage1_dequeue && stage1_target == req_target)
+                   || (stage2_dequeue && stage2_target == req_target)
+                   || (stage3_dequeue && stage3_target == req_target);
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (dequeue_entry_valid[entry] && dequeue_entry_target[entry] == req_target) begin
+        dequeue_pending = 1'b1;
+      end
+    end
+  end
 
   assign direct  = req_valid
-                && direct_open[req_target]
-                && !follows_pick
-                && !(stage2_resend || stage2_dequeue || stage2_token)
-                && !(any_resend || any_dequeue)
-                && !response_reserve
-                && retry_allocate_ok;
+                && credit_found[req_target]
+                && !dequeue_pending
+                && credited_count < 3'(CREDITED_DEPTH);
   assign enqueue = req_valid && !direct;
 
   // CREDIT COUNTS
-  // The count register takes a cycle's credit and spend one edge late, so
-  // the late spend only sets a flag and the credit loop closes in one cycle.
-  logic [TARGETS-1:0] spend;
-  logic [TARGETS-1:0] write_hit;
-  logic [TARGETS-1:0] pending_credit;
-  logic [TARGETS-1:0] pending_spend;
+  // The count register takes a cycle's credit and spends one edge late.
+  // A re-send and a request of one target can both spend in one cycle.
+  logic [TARGETS-1:0]      write_hit;
+  logic [TARGETS-1:0]      pending_credit;
+  logic [TARGETS-1:0][1:0] pending_spend;
 
   assign credit_hit = credit_valid ? (TARGETS'(1) << credit_target) : '0;
   assign write_hit  = target_write ? (TARGETS'(1) << target_index) : '0;
-  assign spend      = pick_resend | pick_dequeue | (direct ? request_onehot : '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_credit <= '0;
-      pending_spend  <= '0;
     end else begin
       pending_credit <= credit_hit & ~write_hit;
-      pending_spend  <= spend & ~write_hit;
     end
   end
 
-  // a credit that would take the count past 15 is dropped
   for (genvar t = 0; t < TARGETS; t++) begin : g_credit
     logic [3:0] stored;
-    logic       stored_zero;
-    logic       stored_one;
-    logic       stored_two;
-    logic       steady;
-    logic       settled_one;
+    logic [4:0] total;
+    logic [1:0] spend;
 
-    assign stored_zero = (stored == 4'd0);
-    assign stored_one  = (stored == 4'd1);
-    assign stored_two  = (stored == 4'd2);
-    assign steady      = (pending_credit[t] == pending_spend[t]);
-    assign settled_one = (stored_one && steady)
-                      || (stored_zero && pending_credit[t] && !pending_spend[t])
-                      || (stored_two && pending_spend[t] && !pending_credit[t]);
+    assign spend = 2'(pick_resend[t] | pick_dequeue[t]) + 2'(direct && request_onehot[t]);
 
-    always_comb begin
-      credit[t] = stored;
-      if (pending_credit[t] && !pending_spend[t] && stored != 4'd15) begin
-        credit[t] = stored + 4'd1;
-      end else if (pending_spend[t] && !pending_credit[t]) begin
-        credit[t] = stored - 4'd1;
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pending_spend[t] <= '0;
+      end else begin
+        pending_spend[t] <= write_hit[t] ? 2'd0 : spend;
       end
     end
 
-    assign credit_nonzero[t] = !((stored_zero && steady) || (stored_one && pending_spend[t] && !pending_credit[t]));
-    assign credit_again[t]   = credit_nonzero[t] && (!settled_one || credit_hit[t]);
+    // a credit that would take the count past 15 is dropped
+    assign total     = 5'(stored) + 5'(pending_credit[t]) - 5'(pending_spend[t]);
+    assign credit[t] = (total > 5'd15) ? 4'd15 : total[3:0];
+
+    assign credit_nonzero[t] = (credit[t] != 4'd0);
+    assign credit_two[t]     = (credit[t] > 4'd1);
+    assign credit_again[t]   = credit_two[t] || (credit_nonzero[t] && credit_hit[t]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -283,53 +293,20 @@ module credit_ctrl (
     end
   end
 
-  // STARVATION GUARD
-  // A re-send held back by a send into its bank closes that bank to new
-  // sends until the held target's re-send is picked.
-  logic [TARGETS-1:0] starve_blocked;
-  logic               starve_valid;
-  logic               starve_bank;
-  logic [TARGETS-1:0] starve_target;
-  logic [1:0]         bank_allowed;
-
-  assign starve_blocked = credit_nonzero & retry_list_blocked;
-  assign bank_allowed   = starve_valid ? (starve_bank ? 2'b01 : 2'b10) : 2'b11;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      starve_valid <= 1'b0;
-    end else if (!starve_valid) begin
-      starve_valid <= |starve_blocked;
-    end else if (stage1_resend && (|(stage1_onehot & starve_target))) begin
-      starve_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!starve_valid) begin
-      starve_bank   <= stage2_slot[7];
-      starve_target <= lowest_target(starve_blocked);
-    end
-  end
-
   // STAGE REGISTERS
   always_ff @(posedge clk) begin
     if (reset) begin
       stage1_resend  <= 1'b0;
       stage1_dequeue <= 1'b0;
-      stage1_token   <= 1'b0;
       stage2_resend  <= 1'b0;
       stage2_dequeue <= 1'b0;
-      stage2_token   <= 1'b0;
       stage3_resend  <= 1'b0;
       stage3_dequeue <= 1'b0;
     end else begin
       stage1_resend  <= any_resend;
       stage1_dequeue <= take_dequeue;
-      stage1_token   <= response_reserve;
       stage2_resend  <= stage1_resend;
       stage2_dequeue <= stage1_dequeue;
-      stage2_token   <= stage1_token;
       stage3_resend  <= stage2_resend;
       stage3_dequeue <= stage2_dequeue;
     end
@@ -337,44 +314,198 @@ module credit_ctrl (
 
   always_ff @(posedge clk) begin
     stage1_onehot <= pick_resend | pick_dequeue;
-    stage1_slot   <= retry_allocate_slot;
     stage2_target <= stage1_target;
-    stage2_slot   <= stage1_slot;
     stage3_target <= stage2_target;
-    stage3_slot   <= stage2_slot;
   end
 
   assign stage1_target = target_of(stage1_onehot);
 
-  // DIRECT SEND STAGE
-  logic         direct_valid;
-  logic [5:0]   direct_target;
-  logic [7:0]   direct_slot;
-  logic [127:0] direct_flit;
-  logic         flit_clock;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      direct_valid <= 1'b0;
-    end else begin
-      direct_valid <= direct;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    direct_target <= req_target;
-    direct_slot   <= retry_allocate_slot;
-  end
+  // DECISION FLIT
+  // The request buffer writes an enqueued flit from this register.
+  logic [127:0] decision_flit;
+  logic         decision_clock;
 
   clock_gate u_flit_gate (
     .clk      (clk),
     .enable   (req_valid || reset),
     .scan_en  (scan_en),
-    .gated_clk(flit_clock)
+    .gated_clk(decision_clock)
   );
 
-  always_ff @(posedge flit_clock) begin
-    direct_flit <= req_flit;
+  always_ff @(posedge decision_clock) begin
+    decision_flit <= req_flit;
+  end
+
+  // CREDITED QUEUE
+  // Entries are kept oldest first. Each waits for the responses queued
+  // before it, so that the two leave in stream order, and for the
+  // re-sends of its target that were picked in the two cycles before its
+  // decision or wait in R[t], so that it leaves after them. The oldest
+  // entry that is free to go leaves, so a held entry blocks only the
+  // later entries of its own target, which are held as long.
+  logic [CREDITED_DEPTH-1:0][127:0] credited_entry_flit;
+  logic [CREDITED_DEPTH-1:0][5:0]   credited_entry_target;
+  logic [CREDITED_DEPTH-1:0]        credited_entry_valid;
+  logic [CREDITED_DEPTH-1:0][1:0]   credited_entry_hold;   // re-sends of its target still to go
+  logic [CREDITED_DEPTH-1:0][3:0]   credited_entry_ahead;  // responses queued before it
+  logic [CREDITED_DEPTH-1:0][1:0]   hold_left;
+  logic [CREDITED_DEPTH-1:0][3:0]   ahead_left;
+  logic [CREDITED_DEPTH-1:0]        credited_free;
+  logic [1:0]                       credited_select;
+  logic [CREDITED_DEPTH-1:0]        credited_after;        // the entry leaving and those after it
+  logic [2:0]                       credited_write;
+  logic [1:0]                       hold_start;
+  logic [3:0]                       ahead_start;
+  logic                             credited_valid;
+  logic                             credited_taken;
+
+  assign hold_start = 2'(retry_list_one[req_target])
+                    + 2'(stage1_resend && stage1_target == req_target)
+                    + 2'(stage2_resend && stage2_target == req_target);
+
+  assign ahead_start = response_count - 4'(response_taken);
+
+  for (genvar entry = 0; entry < CREDITED_DEPTH; entry++) begin : g_credited_count
+    logic resend_left;
+
+    assign resend_left          = stage3_resend && stage3_target == credited_entry_target[entry];
+    assign hold_left[entry]     = credited_entry_hold[entry] - 2'(resend_left && credited_entry_hold[entry] != 2'd0);
+    assign ahead_left[entry]    = credited_entry_ahead[entry] - 4'(response_taken && credited_entry_ahead[entry] != 4'd0);
+    assign credited_free[entry] = credited_entry_valid[entry]
+                               && credited_entry_hold[entry] == 2'd0
+                               && credited_entry_ahead[entry] == 4'd0;
+  end
+
+  always_comb begin
+    credited_select = '0;
+    for (int entry = CREDITED_DEPTH - 1; entry >= 0; entry--) begin
+      if (credited_free[entry]) begin
+        credited_select = 2'(entry);
+      end
+    end
+  end
+
+  assign credited_valid = |credited_free;
+  assign credited_after = ~((CREDITED_DEPTH'(1) << credited_select) - CREDITED_DEPTH'(1));
+  assign credited_write = credited_count - 3'(credited_taken);
+
+  for (genvar entry = 0; entry < CREDITED_DEPTH; entry++) begin : g_credited
+    localparam int NEXT = (entry + 1) % CREDITED_DEPTH;
+
+    logic         entry_write;
+    logic         entry_shift;
+    logic         entry_clock;
+    logic [127:0] flit_value;
+    logic [5:0]   target_value;
+
+    assign entry_write = direct && credited_write == 3'(entry);
+    assign entry_shift = credited_taken && credited_after[entry];
+
+    clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (entry_write || entry_shift || reset),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (entry_write) begin
+        flit_value   <= req_flit;
+        target_value <= req_target;
+      end else begin
+        flit_value   <= credited_entry_flit[NEXT];
+        target_value <= credited_entry_target[NEXT];
+      end
+    end
+
+    assign credited_entry_flit[entry]   = flit_value;
+    assign credited_entry_target[entry] = target_value;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        credited_entry_valid[entry] <= 1'b0;
+        credited_entry_hold[entry]  <= '0;
+        credited_entry_ahead[entry] <= '0;
+      end else if (entry_write) begin
+        credited_entry_valid[entry] <= 1'b1;
+        credited_entry_hold[entry]  <= hold_start;
+        credited_entry_ahead[entry] <= ahead_start;
+      end else if (entry_shift) begin
+        credited_entry_valid[entry] <= (entry < CREDITED_DEPTH - 1) && credited_entry_valid[NEXT];
+        credited_entry_hold[entry]  <= hold_left[NEXT];
+        credited_entry_ahead[entry] <= ahead_left[NEXT];
+      end else begin
+        credited_entry_hold[entry]  <= hold_left[entry];
+        credited_entry_ahead[entry] <= ahead_left[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credited_count <= '0;
+    end else begin
+      credited_count <= credited_count + 3'(direct) - 3'(credited_taken);
+    end
+  end
+
+  // DEQUEUE QUEUE REGISTERS
+  // The flit captured for a dequeue goes out at once if the egress takes
+  // it, and otherwise waits here behind the ones before it.
+  assign dequeue_valid      = (dequeue_count != 3'd0) || stage3_dequeue;
+  assign dequeue_out_flit   = (dequeue_count != 3'd0) ? dequeue_entry_flit[dequeue_head] : dequeue_flit;
+  assign dequeue_out_target = (dequeue_count != 3'd0) ? dequeue_entry_target[dequeue_head] : stage3_target;
+  assign dequeue_push       = stage3_dequeue && !(dequeue_count == 3'd0 && dequeue_taken);
+  assign dequeue_pop        = dequeue_taken && dequeue_count != 3'd0;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_dequeue
+    logic         entry_write;
+    logic         entry_clock;
+    logic [127:0] flit_value;
+    logic [5:0]   target_value;
+
+    assign entry_write = dequeue_push && dequeue_tail == 2'(entry);
+
+    clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (entry_write || reset),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      flit_value   <= dequeue_flit;
+      target_value <= stage3_target;
+    end
+
+    assign dequeue_entry_flit[entry]   = flit_value;
+    assign dequeue_entry_target[entry] = target_value;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        dequeue_entry_valid[entry] <= 1'b0;
+      end else if (entry_write) begin
+        dequeue_entry_valid[entry] <= 1'b1;
+      end else if (dequeue_pop && dequeue_head == 2'(entry)) begin
+        dequeue_entry_valid[entry] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dequeue_head  <= '0;
+      dequeue_tail  <= '0;
+      dequeue_count <= '0;
+    end else begin
+      if (dequeue_push) begin
+        dequeue_tail <= dequeue_tail + 2'd1;
+      end
+      if (dequeue_pop) begin
+        dequeue_head <= dequeue_head + 2'd1;
+      end
+      dequeue_count <= dequeue_count + 3'(dequeue_push) - 3'(dequeue_pop);
+    end
   end
 
   // REQUEST BUFFER
@@ -385,7 +516,7 @@ module credit_ctrl (
     .request_valid (req_valid),
     .request_target(req_target),
     .enqueue       (enqueue),
-    .stage_flit    (direct_flit),
+    .stage_flit    (decision_flit),
     .credited      (credit_nonzero | credit_hit),
     .credited_again(credit_again),
     .pick          (pick_dequeue),
@@ -396,37 +527,33 @@ module credit_ctrl (
   );
 
   // RETRY BUFFER
-  // A send stores its flit at its injection edge: a direct send from the
-  // direct stage, a dequeue from the request buffer's capture register.
-  logic         retry_write;
-  logic [7:0]   retry_write_slot;
-  logic [127:0] retry_write_flit;
+  // A send takes its slot in the cycle before its injection edge and
+  // stores its flit at that edge.
+  logic         send_taken;
+  logic [127:0] send_flit;
+  logic [5:0]   send_target;
+  logic [5:0]   claim_target;
 
-  assign retry_write      = direct_valid || stage3_dequeue;
-  assign retry_write_slot = direct_valid ? direct_slot : stage3_slot;
-  assign retry_write_flit = direct_valid ? direct_flit : dequeue_flit;
+  always_ff @(posedge clk) begin
+    claim_target <= send_target;
+  end
 
   retry_buffer u_retry_buffer (
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .bank_allowed  (bank_allowed),
-    .allocate_ok   (retry_allocate_ok),
-    .allocate_slot (retry_allocate_slot),
-    .allocate      (take_dequeue || direct),
-    .claim_target  (stage1_dequeue ? stage1_target : direct_target),
-    .write         (retry_write),
-    .write_slot    (retry_write_slot),
-    .write_flit    (retry_write_flit),
+    .allocate_ok   (slot_ok),
+    .allocate_slot (slot),
+    .allocate      (send_taken),
+    .claim_target  (claim_target),
+    .write_flit    (send_flit),
     .response_valid(answer_valid),
     .response_retry(answer_retry),
     .response_tag  (answer_tag),
-    .write_pending (stage2_dequeue),
-    .write_bank    (stage2_slot[7]),
     .pick          (pick_resend),
     .list_ready    (retry_list_ready),
-    .list_blocked  (retry_list_blocked),
     .list_empty    (retry_list_empty),
+    .list_one      (retry_list_one),
     .held_empty    (held_empty),
     .resend_flit   (resend_flit),
     .resend_tag    (resend_tag)
@@ -434,34 +561,38 @@ module credit_ctrl (
 
   // EGRESS
   egress_arbiter u_egress_arbiter (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .resend_valid    (stage3_resend),
-    .resend_flit     (resend_flit),
-    .resend_tag      (resend_tag),
-    .resend_target   (stage3_target),
-    .dequeue_valid   (stage3_dequeue),
-    .dequeue_flit    (dequeue_flit),
-    .dequeue_tag     (stage3_slot),
-    .dequeue_target  (stage3_target),
-    .direct_valid    (direct_valid),
-    .direct_flit     (direct_flit),
-    .direct_tag      (direct_slot),
-    .direct_target   (direct_target),
-    .response_valid  (response_valid),
-    .response_flit   (response_flit),
-    .response_dest   (response_dest),
-    .response_kind   (response_kind),
-    .response_taken  (response_taken),
-    .response_reserve(response_reserve),
-    .node_index      (node_index),
-    .node            (node),
-    .out_valid       (out_valid),
-    .out_flit        (out_flit),
-    .out_dest        (out_dest),
-    .out_tag         (out_tag),
-    .out_kind        (out_kind)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .resend_valid   (stage3_resend),
+    .resend_flit    (resend_flit),
+    .resend_tag     (resend_tag),
+    .resend_target  (stage3_target),
+    .credited_valid (credited_valid),
+    .credited_flit  (credited_entry_flit[credited_select]),
+    .credited_target(credited_entry_target[credited_select]),
+    .dequeue_valid  (dequeue_valid),
+    .dequeue_flit   (dequeue_out_flit),
+    .dequeue_target (dequeue_out_target),
+    .slot_ok        (slot_ok),
+    .slot           (slot),
+    .response_valid (response_valid),
+    .response_flit  (response_flit),
+    .response_dest  (response_dest),
+    .response_kind  (response_kind),
+    .response_taken (response_taken),
+    .credited_taken (credited_taken),
+    .dequeue_taken  (dequeue_taken),
+    .send_taken     (send_taken),
+    .send_flit      (send_flit),
+    .send_target    (send_target),
+    .node_index     (node_index),
+    .node           (node),
+    .out_valid      (out_valid),
+    .out_flit       (out_flit),
+    .out_dest       (out_dest),
+    .out_tag        (out_tag),
+    .out_kind       (out_kind)
   );
 
   // BUSY

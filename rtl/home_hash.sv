@@ -5,7 +5,7 @@ module home_hash (
 
   input  logic [51:0] address,        // S1 address, folded at e2
   input  logic [51:0] hash_mask,
-  input  logic [3:0]  slice_divisor,  // slice count / 4
+  input  logic [3:0]  slice_divisor,  // slice count / 4, used in S2
   input  logic [5:0]  slice_triple,   // three times slice_divisor
 
   output logic [5:0]  hash_target     // from the S3 registers, for the e4 register
@@ -22,11 +22,14 @@ module home_hash (
   logic [11:0] fold_next;
   logic [11:0] fold;                  // S2
   logic [5:0]  double_divisor;
+  logic [5:0]  carried_double;
   logic [3:0]  remainder_5;
   logic [3:0]  remainder_3;
   logic [3:0]  partial;               // S3
   logic [2:0]  low_quotient_bits;     // S3
   logic [1:0]  low_hash_bits;         // S3
+  logic [3:0]  carried_divisor;       // S3
+  logic [5:0]  carried_triple;        // S3
   logic [3:0]  remainder_1;
   logic [3:0]  remainder_0;
 
@@ -94,9 +97,17 @@ module home_hash (
     end
   end
 
+  // A slice count write can land between the two halves of one request,
+  // so each request keeps the divisor that its first half used
+  always_ff @(posedge clk) begin
+    carried_divisor <= slice_divisor;
+    carried_triple  <= slice_triple;
+  end
+
   // E4 SECOND HALF
-  assign remainder_1 = reduce_pair(partial, low_quotient_bits[2:1], {2'b0, slice_divisor}, double_divisor, slice_triple);
-  assign remainder_0 = reduce_single(remainder_1, low_quotient_bits[0], slice_divisor);
-  assign hash_target = {remainder_0, low_hash_bits};
+  assign carried_double = {1'b0, carried_divisor, 1'b0};
+  assign remainder_1    = reduce_pair(partial, low_quotient_bits[2:1], {2'b0, carried_divisor}, carried_double, carried_triple);
+  assign remainder_0    = reduce_single(remainder_1, low_quotient_bits[0], carried_divisor);
+  assign hash_target    = {remainder_0, low_hash_bits};
 
 endmodule

@@ -10,7 +10,6 @@ module ingress_fifo_read (
   output logic [3:0]        read_pointer_gray,
 
   input  logic              admit,                // S1 admission rule met
-  input  logic              s1_release,           // S1 content leaves this edge
   output logic              s1_valid,
   output logic [127:0]      s1_flit
 );
@@ -19,7 +18,6 @@ module ingress_fifo_read (
   logic [3:0] read_pointer;
   logic [3:0] read_pointer_next;
   logic       empty;
-  logic       s1_free;
   logic       read;
   logic       s1_clk;
 
@@ -36,9 +34,8 @@ module ingress_fifo_read (
   // READ ENABLE
   // Both resets are registered copies, so a reset asserted between edges
   // cannot move the pointer that the write half is still comparing with.
-  assign empty   = read_pointer_gray == write_pointer_sync;
-  assign s1_free = ~s1_valid | s1_release;
-  assign read    = ~empty & s1_free & admit & ~fifo_reset & ~mesh_reset;
+  assign empty = read_pointer_gray == write_pointer_sync;
+  assign read  = ~empty & admit & ~fifo_reset & ~mesh_reset;
 
   // READ POINTER
   assign read_pointer_next = read_pointer + 4'd1;
@@ -54,14 +51,13 @@ module ingress_fifo_read (
   end
 
   // S1
-  // S1 is mesh state: an agent reset alone leaves a flit already read here
+  // Every flit leaves S1 after one cycle. S1 is mesh state, so an agent
+  // reset alone leaves a flit already read here.
   always_ff @(posedge clk) begin
     if (mesh_reset) begin
       s1_valid <= 1'b0;
-    end else if (read) begin
-      s1_valid <= 1'b1;
-    end else if (s1_release) begin
-      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= read;
     end
   end
 

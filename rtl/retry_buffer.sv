@@ -3,23 +3,18 @@ module retry_buffer (
   input  logic           clk,
   input  logic           reset,
   input  logic           scan_en,
-  input  logic [1:0]     bank_allowed,    // banks a new send may take a slot in
-  output logic           allocate_ok,
+  output logic           allocate_ok,     // a slot is free in the bank not read at the next edge
   output logic [7:0]     allocate_slot,
-  input  logic           allocate,        // a send commits with allocate_slot
+  input  logic           allocate,        // a send takes allocate_slot and stores its flit at the next edge
   input  logic [5:0]     claim_target,    // target of the previous cycle's allocation
-  input  logic           write,           // a send's flit is stored at the next edge
-  input  logic [7:0]     write_slot,
   input  logic [127:0]   write_flit,
   input  logic           response_valid,  // registered mesh response
   input  logic           response_retry,
   input  logic [7:0]     response_tag,
-  input  logic           write_pending,   // a send writes write_bank at this cycle's read edge
-  input  logic           write_bank,
   input  logic [63:0]    pick,            // one-hot re-send pick, a subset of list_ready
   output logic [63:0]    list_ready,
-  output logic [63:0]    list_blocked,    // held back only by write_bank
   output logic [63:0]    list_empty,
+  output logic [63:0]    list_one,        // exactly one entry, before this cycle's pick
   output logic [63:0]    held_empty,      // no retry slot held for the target
   output logic [127:0]   resend_flit,     // flit read for the pick of three cycles before
   output logic [7:0]     resend_tag
@@ -110,8 +105,8 @@ module retry_buffer (
   logic [BANKS-1:0][ROWS-1:0] free_set;
   logic [BANKS-1:0]           bank_free;
   logic [BANKS-1:0]           bank_free_next;
-  logic [BANKS-1:0]           bank_open;
   logic                       bank_prefer;
+  logic                       read_bank;
   logic                       allocate_bank;
   logic                       accept;
 
@@ -120,7 +115,6 @@ module retry_buffer (
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_free
     assign free_lowest[bank] = lowest_row(free_map[bank]);
     assign free_row[bank]    = row_index(free_lowest[bank]);
-    assign bank_open[bank]   = bank_allowed[bank] && bank_free[bank];
     assign free_clear[bank]  = (allocate && allocate_bank == 1'(bank)) ? free_lowest[bank] : '0;
     assign free_set[bank]    = (accept && response_tag[7] == 1'(bank)) ? (ROWS'(1) << response_tag[6:0]) : '0;
 
@@ -130,8 +124,11 @@ module retry_buffer (
                                || (accept && response_tag[7] == 1'(bank));
   end
 
-  assign allocate_bank = bank_open[bank_prefer] ? bank_prefer : !bank_prefer;
-  assign allocate_ok   = |bank_open;
+  // A send writes at the edge at which a re-send picked two cycles before
+  // reads, so it takes the other bank and the re-send is never held back.
+  assign read_bank     = pop_head[7];
+  assign allocate_bank = pop_valid ? !read_bank : (bank_free[bank_prefer] ? bank_prefer : !bank_prefer);
+  assign allocate_ok   = pop_valid ? bank_free[!read_bank] : (|bank_free);
   assign allocate_slot = {allocate_bank, free_row[allocate_bank]};
 
   always_ff @(posedge clk) begin
@@ -247,19 +244,21 @@ module retry_buffer (
     logic [8:0] held_value;
     logic       stored_zero;
     logic       stored_one;
+    logic       stored_two;
 
     assign stored_zero     = (count_value == 9'd0);
     assign stored_one      = (count_value == 9'd1);
+    assign stored_two      = (count_value == 9'd2);
     assign count_zero[t]   = (stored_zero && pending_append[t] == pop_target[t])
                           || (stored_one && pop_target[t] && !pending_append[t]);
     assign count_settled   = count_value + 9'(pending_append[t]) - 9'(pop_target[t]);
     assign list_empty[t]   = count_zero[t];
+    assign list_one[t]     = (stored_one && pending_append[t] == pop_target[t])
+                          || (stored_zero && pending_append[t] && !pop_target[t])
+                          || (stored_two && pop_target[t] && !pending_append[t]);
     assign held_empty[t]   = (held_value == 9'd0);
 
-    // the head of a target popped last cycle is not known yet, so any
-    // pending write holds it back for one cycle
-    assign list_blocked[t] = !count_zero[t] && write_pending && !pop_target[t] && head[t][7] == write_bank;
-    assign list_ready[t]   = !count_zero[t] && !(write_pending && (pop_target[t] || head[t][7] == write_bank));
+    assign list_ready[t]   = !count_zero[t];
 
     clock_gate u_gate (
       .clk      (clk),
@@ -350,9 +349,9 @@ module retry_buffer (
     logic       read_here;
     logic [6:0] address;
 
-    assign write_here = write && write_slot[7] == 1'(bank);
+    assign write_here = allocate && allocate_bank == 1'(bank);
     assign read_here  = pop_valid && pop_head[7] == 1'(bank);
-    assign address    = write_here ? write_slot[6:0] : pop_head[6:0];
+    assign address    = write_here ? free_row[bank] : pop_head[6:0];
 
     sram_128x64 u_low (
       .clk       (clk),
