@@ -180,7 +180,8 @@ foreach group $groups {
     [$inst findITerm clk] connect $first
   }
   set clock_pins [get_pins [lmap name $names {string cat $name /clk}]]
-  set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $clock_pins -location [list $x $y] \
+  # Four SRAM clock pins take 100 fF, so a BUFx8 gave 105 ps of slew at TT
+  set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $clock_pins -location [list $x $y] \
     -buffer_name sram_clock_buffer -net_name sram_clock_net]
   set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [get_full_name $buffer]/A] \
     -location [list $x $y] -buffer_name sram_clock_tap -net_name sram_clock_trunk]
