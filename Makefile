@@ -12,7 +12,7 @@ include tests/tests.mk
 .PHONY: help model bench platform eq-placed early ci power-sources check-power-sources signoff
 
 help:
-	@echo "make bench | model | synth | platform | place | eq | early | check-floorplan | ci"
+	@echo "make bench | model | synth | platform | place | eq | early | check-floorplan | ci | route | views | signoff"
 
 # SEVEN-METAL PLATFORM
 $(PLATFORM_DIR)/lef/asap7_tech_7m.lef: flow/trim_stack.py flow/check_stack.py
@@ -72,6 +72,8 @@ signoff: check-power-sources $(FINAL_GDS) $(ROUTED_PICTURE) $(CONGESTION_PICTURE
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/biobio_sam || failed=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_RESULTS)/final.v || failed=1; \
 	$(MAKE) --no-print-directory reset-x || failed=1; \
+	$(MAKE) --no-print-directory check-clocks || failed=1; \
+	$(MAKE) --no-print-directory views || failed=1; \
 	$(MAKE) --no-print-directory slvt NETLIST=$(FLOW_RESULTS)/final.v || failed=1; \
 	python3 flow/check_power.py --def $(FLOW_RESULTS)/2_pdn.def --lef $(TECH_LEF) --ir $(FLOW_RESULTS)/2_pdn_ir.rpt || failed=1; \
 	python3 flow/check_floorplan.py --def $(PLACED_DEF) --flow flow --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) || failed=1; \

@@ -132,3 +132,125 @@ $(ROUTED_PICTURE): flow/picture.py $(FINAL_DEF)
 
 $(CONGESTION_PICTURE): flow/congestion.py $(ROUTE_GLOBAL_DB)
 	python3 flow/congestion.py $(FLOW_RESULTS)/7_global_route_congestion.csv $@
+
+# CLOCK ARRIVAL AT PORT REGISTERS
+# One session for each mode and corner on the final database and its SPEF.
+# A session passes only with exit code 0 and its own PASS line.
+CLOCK_CHECK_MODES := func shift
+CLOCK_CHECK_CORNERS := SS TT FF
+CLOCK_CHECK_REPORT := $(FLOW_RESULTS)/check_clocks.rpt
+
+define clock_check_session
+sessions=$$((sessions + 1)); \
+CORNER=$(2) CORNER_LIB_FILES="$(call cell_libs,$(2)) $(ADDITIONAL_LIBS)" SDC_FILE=constraints/$(1).sdc \
+  $(PNR) flow/check_clock_arrival.tcl 2>&1 | tee $(FLOW_RESULTS)/logs/check_clocks_$(1)_$(2).log \
+  && grep -q '^Clock arrival $(1) $(2): PASS$$' $(FLOW_RESULTS)/logs/check_clocks_$(1)_$(2).log \
+  || failed=$$((failed + 1));
+endef
+
+.PHONY: check-clocks
+
+check-clocks: flow/check_clock_arrival.tcl constraints/func.sdc constraints/shift.sdc $(FINAL_DEF)
+	@mkdir -p $(FLOW_RESULTS)/logs
+	@set -o pipefail; sessions=0; failed=0; \
+	$(foreach mode,$(CLOCK_CHECK_MODES),$(foreach corner,$(CLOCK_CHECK_CORNERS),$(call clock_check_session,$(mode),$(corner)))) \
+	echo "=== clock arrival and slew"; \
+	grep -h '^Clock \(arrival\|slew\) .* ps' $(foreach mode,$(CLOCK_CHECK_MODES),$(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW_RESULTS)/logs/check_clocks_$(mode)_$(corner).log)) \
+	  | tee $(CLOCK_CHECK_REPORT); \
+	if [ $$failed -eq 0 ]; then \
+	  echo "Clock arrival: PASS ($$sessions sessions)" | tee -a $(CLOCK_CHECK_REPORT); \
+	else \
+	  echo "Clock arrival: FAIL ($$failed of $$sessions sessions)" | tee -a $(CLOCK_CHECK_REPORT); \
+	  exit 1; \
+	fi
+
+# HAND-OFF VIEWS
+# From the final routed database: GDS, abstract, a timing model at each
+# corner, netlist, parasitics and the constraints of both modes
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/biobio_sam_$(corner).lib)
+VIEW_SDC := $(VIEWS)/biobio_sam_func_model.sdc
+VIEW_FILES := $(VIEWS)/biobio_sam.gds $(VIEWS)/biobio_sam.lef $(VIEW_MODELS) \
+  $(VIEWS)/biobio_sam.v $(VIEWS)/biobio_sam.spef $(VIEWS)/biobio_sam_func.sdc \
+  $(VIEWS)/biobio_sam_shift.sdc $(VIEW_SDC) $(VIEWS)/corners.txt
+VIEW_INPUTS := flow/views.tcl flow/load.tcl $(VIEW_SDC) $(FINAL_DEF)
+
+.PHONY: views check-views
+
+views: $(VIEW_FILES) check-views
+
+$(VIEWS):
+	mkdir -p $@
+
+# The models are written without set_driving_cell. On the clock ports the
+# model would count the buffer into every arc, and at the data ports the
+# top times its own drivers into the model's pin capacitance.
+$(VIEW_SDC): constraints/func.sdc | $(VIEWS)
+	grep -q '^set_driving_cell' $<
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+# One session for each corner, with only that corner's libraries
+define write_views
+	@mkdir -p $(VIEWS)/logs
+	$(if $(PNR),,$(error PNR is not set: tools/tools.mk defines the place-and-route command))
+	set -o pipefail; env -u FAST_LIB_FILES LIB_FILES="$(call cell_libs,$(1))" \
+	  VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEW_SDC) $(2) \
+	  $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/views_$(1).log
+endef
+
+$(VIEWS)/biobio_sam_SS.lib $(VIEWS)/biobio_sam.lef &: $(VIEW_INPUTS)
+	$(call write_views,SS,VIEW_LEF=$(VIEWS)/biobio_sam.lef)
+
+$(VIEWS)/biobio_sam_%.lib: $(VIEW_INPUTS)
+	$(call write_views,$*)
+
+$(VIEWS)/biobio_sam.gds: $(FINAL_GDS) | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/biobio_sam.v: $(FINAL_DEF) | $(VIEWS)
+	cp $(FLOW_RESULTS)/final.v $@
+
+$(VIEWS)/biobio_sam.spef: $(FINAL_DEF) | $(VIEWS)
+	cp $(FLOW_RESULTS)/final.spef $@
+
+$(VIEWS)/biobio_sam_func.sdc $(VIEWS)/biobio_sam_shift.sdc: $(VIEWS)/biobio_sam_%.sdc: constraints/%.sdc | $(VIEWS)
+	cp $< $@
+
+# The kit has one extraction rule set, so one SPEF serves every corner
+$(VIEWS)/corners.txt: | $(VIEWS)
+	{ printf '%-8s %-20s %-18s %s\n' corner liberty parasitics constraints; \
+	  $(foreach corner,$(VIEW_CORNERS),printf '%-8s %-20s %-18s %s\n' $(corner) \
+	    biobio_sam_$(corner).lib biobio_sam.spef 'biobio_sam_func.sdc biobio_sam_shift.sdc';) \
+	  echo; \
+	  echo 'biobio_sam.spef is one extraction of the routed layout with the kit'"'"'s only RC rule set,'; \
+	  echo 'so the same file serves SS, TT and FF. The timing models hold the functional mode, written'; \
+	  echo 'from biobio_sam_func_model.sdc, which is biobio_sam_func.sdc without set_driving_cell.'; \
+	  echo 'biobio_sam.lef, biobio_sam.gds and biobio_sam.v serve every corner.'; } > $@
+
+# READ-BACK OF THE VIEWS
+# At each corner the routed netlist and SPEF are timed first, then the
+# abstract and model in a wrapper, against the same SDC. CHECK_MODEL reads
+# another model in place of each corner's own.
+VIEW_CHECK ?= $(VIEWS)/check
+CHECK_CORNERS ?= $(VIEW_CORNERS)
+
+define check_corner
+	(set -o pipefail; \
+	  env -u FAST_LIB_FILES LIB_FILES="$(call cell_libs,$(1))" CHECK_CORNER=$(1) \
+	    VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEW_SDC) VIEW_CHECK=$(VIEW_CHECK) CHECK_SIDE=block \
+	    $(PNR) flow/check_views.tcl 2>&1 | tee $(VIEW_CHECK)/block_$(1).log && \
+	  env -u FAST_LIB_FILES LIB_FILES="$(call cell_libs,$(1))" CHECK_CORNER=$(1) \
+	    VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEW_SDC) VIEW_CHECK=$(VIEW_CHECK) CHECK_SIDE=model \
+	    CHECK_MODEL=$(or $(CHECK_MODEL),$(VIEWS)/biobio_sam_$(1).lib) \
+	    $(PNR) flow/check_views.tcl 2>&1 | tee $(VIEW_CHECK)/model_$(1).log) || failed=1;
+endef
+
+check-views: $(VIEW_FILES)
+	$(if $(PNR),,$(error PNR is not set: tools/tools.mk defines the place-and-route command))
+	@mkdir -p $(VIEW_CHECK)
+	@failed=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(call check_corner,$(corner))) \
+	grep -h '^check_views: .* worst difference' $(foreach corner,$(CHECK_CORNERS),$(VIEW_CHECK)/model_$(corner).log); \
+	test $$failed -eq 0
