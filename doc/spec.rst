@@ -993,8 +993,11 @@ A 50 um pitch would still pass on this estimate, but it uses 65% of the
 budget on figures that rest on an estimated cell power, a typical-only
 SRAM model and a correlated RC table. At 25 um the estimate uses under a
 quarter, so the current density can be four times our figure before the
-limit is reached. The drop in the chip grid above the feed points is the chip's
-own share of its budget and is not part of the block's 3%.
+limit is reached. In the chip the drops of the levels add, so the 3% is
+shared between the block and the chip grid above the feed points. We give
+the block at most 1.5% (9.45 mV) on each rail, from the feed points to the
+worst cell or SRAM pin, and leave the rest to the chip grid down to the feed
+points. The measured share is in the power-grid report.
 
 
 Integration rules

@@ -188,9 +188,18 @@ def trim_lyp(text, numbers):
 # MAIN
 
 def main():
-    parser = argparse.ArgumentParser(description="Build the seven-metal ASAP7 platform.")
-    parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
-    parser.add_argument("--out", default="build/platform")
+    parser = argparse.ArgumentParser(
+        description="Build the seven-metal ASAP7 platform from the installed kit. Every routing and cut layer above M7 "
+                    "(M8, M9, V7, V8, V9, Pad) and every via that uses one are taken out of the technology LEF, the "
+                    "tracks, the RC set-up and the KLayout layer map and layer properties, and the routing layers are "
+                    "set to M2 to M7 for signals and M4 to M7 for clocks. The cell and SRAM LEF, GDS and Liberty are "
+                    "copied unchanged. The kit itself is only read, and its DRC deck applies unchanged.",
+        epilog="Check the result with flow/check_stack.py --platform OUT --kit KIT. The KLayout technology file names "
+               "OUT by absolute path, so build the platform where it is used.")
+    parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"),
+                        help="the installed ASAP7 platform, read only (default: $FLOW_HOME/platforms/asap7)")
+    parser.add_argument("--out", default="build/platform",
+                        help="folder for the trimmed platform, created if missing (default: build/platform)")
     args = parser.parse_args()
 
     kit = args.kit
