@@ -73,7 +73,11 @@ repair_timing -setup -setup_margin 0
 # ECO stage mends what routing still takes.
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental
+# The incremental route runs no congestion iterations, so the hold buffers
+# left gcell edges over capacity in the densest logic. The whole design is
+# routed again, with them, as the first route was.
+global_route -guide_file $guides -congestion_report_file $congestion -verbose
 check_placement -verbose
 global_connect
 check_supply_pins
