@@ -19,6 +19,8 @@ source [file join [file dirname [info script]] routing_layers.tcl]
 
 set guides $::env(RESULTS_DIR)/7_global_route.guide
 set congestion $::env(RESULTS_DIR)/7_global_route_congestion.rpt
+# The router writes the report only when an edge is over capacity
+file delete -force $congestion
 global_route -guide_file $guides -congestion_report_file $congestion -verbose
 
 # CONGESTION MAP
