@@ -664,9 +664,9 @@ derives in its section Latency bounds:
 - at most one re-send becomes due in any five consecutive clk_mesh cycles
   (for the re-send bound alone, at most two in any two consecutive
   cycles);
-- each retry bank has a free slot (a tag with that value of bit 7 that is
-  not outstanding), which holds whenever fewer than 128 sends are
-  outstanding;
+- for the request bound, each retry bank has a free slot (a tag with that
+  value of bit 7 that is not outstanding), which holds whenever fewer than
+  128 sends are outstanding;
 - admission does not wait: W holds fewer than 508 requests over all
   targets, and at most eight responses are queued or in the pipeline.
 

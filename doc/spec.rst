@@ -402,10 +402,11 @@ later.
   no later than the not-held bound. Every credited request is therefore
   injected at most 9 cycles after e0, and the credited queue holds at most
   three requests.
-- Both bounds also need a free retry row in the bank that the re-send of
-  that edge does not read. Both banks have one whenever fewer than 128
-  sends are outstanding, and otherwise whenever each bank's tags (tag[7])
-  are not all outstanding.
+- The request bound also needs a free retry row in the bank that the
+  re-send of that edge does not read. Both banks have one whenever fewer
+  than 128 sends are outstanding, and otherwise whenever each bank's tags
+  (tag[7]) are not all outstanding. The re-send bound does not, because a
+  re-send keeps its slot.
 
 Without these conditions both kinds of send still leave in order and no
 flit is lost. Only the latency grows.
@@ -450,11 +451,10 @@ The pipeline model met this collision as a counterexample. Every free
 entry lay in the bank of the head being dequeued while a request was at
 the decision, and the enqueue had nowhere to go. The model's fix holds
 back the dequeue in that case and keeps the enqueue off the bank being
-read. The RTL resolves it differently, by the reversed rule above. The
-model checked its own rule, at its own timing (pick to injection in two
-cycles, at most three entries over two banks). The RTL's rule and timing
-are covered by the testbench (request buffer filled to exactly 512 entries
-in +test=credits, and every random run), not by a model.
+read. The RTL resolves it differently, by the reversed rule above, and
+the pipeline model now follows that rule at the RTL's pick timing (three
+entries over two banks). Filling the buffer to exactly 512 entries is
+covered by the testbench (+test=credits, and every random run).
 
 Retry buffer (bank = slot[7], row = slot[6:0]):
 
@@ -870,6 +870,13 @@ power grid and feed points below are those of this outline. After the
 freeze an RTL change needs a reason from a report, a review finding or a
 failing test, recorded in the run records.
 
+The latency faults under load (design review, section Latency under load)
+were such reasons. The change that answers them (commit d555abf) adds the
+credited and dequeue queues and the longer response queue, and synthesis
+gives 94,044 cells and 22,472 registers (17,625 um2) against 90,522 and
+20,866 for the frozen RTL. The outline stays at 298.08 x 149.04 um, and the
+placed utilization rises by about a point.
+
 SRAM channels
 -------------
 
@@ -1053,15 +1060,28 @@ The testbench runs are these. The random run is repeated with seeds 1 to
      - sustained traffic from a source that never pauses, printing ingress
        and egress throughput and giving the activity for power
    * - +test=latency
-     - request and re-send latency on an idle egress, including a retried
-       target
+     - credited requests alone and back to back, granted re-sends, the R7
+       window at every offset from -1 to 6 cycles after e0, requests right
+       behind configuration writes and reads, and a request behind a run
+       of one to four granted re-sends due five cycles apart
+   * - +test=bounds
+     - both bounds at the edge of the traffic condition: credited requests
+       behind a dequeue round robin over eight lists, the R7 window behind
+       that round robin, a granted re-send beside a list that drains in
+       every cycle while a read reply waits, and 1,200 flits from a source
+       that never pauses while the mesh makes re-sends due exactly five
+       cycles apart
+   * - +test=one_target
+     - one list drained at one flit per cycle while its own requests keep
+       arriving, 500 cycles on target 4 and 20 cycles on every other
+       target that a region reaches
    * - +test=config
      - register map, refused writes, regions and slice count reprogrammed
        under traffic, region misses
    * - +test=credits
      - credit limits, back-to-back requests to one target, request buffer
        filled to exactly 512 entries, pop and append on a one-entry W[t]
-       and R[t]
+       and R[t], and on a two-entry W[t] of every target
    * - +test=retry
      - retries, re-send order, a retry and a grant for one target in
        either order and in one cycle, two credits racing one retry, retry
@@ -1075,16 +1095,55 @@ The testbench runs are these. The random run is repeated with seeds 1 to
      - random traffic, configuration and mesh returns, checked against the
        reference model
 
+Every run times each request that finds a credit and each re-send. The
+bench decides from the port events alone, by the rules of the Biobio-SAM
+interface (sections Credits and retries, and Latency and throughput
+figures), whether a request finds a credit, when a re-send is due and
+whether the traffic condition holds. A decision in cycle d is judged in
+d+4, when a re-send picked in d shows at the egress. The grant of a retry
+is the credit that the mesh model returns for the retried send. A request
+is held to 9 cycles and a re-send to 7 whenever the condition holds over
+its lifetime, which reaches back over every re-send and credited request
+still waiting ahead of it. FIGURE request_latency_cycles and
+resend_latency_cycles give the worst of the run's timed ones.
+
+Where the port events do not decide a case, the bench counts it by reason
+and prints the counts instead of timing it:
+
+- admission may have waited in the 48 cycles before the decision, so the
+  decision cycle is not known (W within four of 508, or more than eight
+  responses from S1 on by the upper count);
+- the credited queue may have been full;
+- an earlier request of the same target is undecided and still waiting;
+- a retry bank is within four slots of full by the port's events;
+- a re-send near the lifetime has not seen its grant.
+
+A probe, a request or re-send that a test means to be timed, fails the run
+when it goes untimed, so no directed case passes by leaving the condition.
+
 The credit and retry protocol is model-checked in Murphi before its RTL.
 model/message holds the port, the mesh, two targets and two requests, and
 delivers a credit and a retry for one target in either order and in the
-same step, with a credit limit of 2. model/pipeline follows the request
-pipeline cycle by cycle with its tables, including the same-cycle pop and
-append on one list. Both check no loss, no duplicate, per-target order and
-no deadlock, under the mesh's promise of one grant per retry. The
-pipeline model follows the plan's timing and its own request-buffer bank
-rule. The RTL's longer pick pipeline and its reversed bank rule (section
-Buffer banks) are checked by the testbench only.
+same step, with a credit limit of 2. model/pipeline follows credit_ctrl
+cycle by cycle at the timing of sections Sends and the egress and Credits
+and retries, with two targets, three requests, a credit limit of 2, three
+request-buffer entries and three retry slots over two banks. It holds the
+lists with their same-cycle pop and append, the credited queue with its
+hold behind a re-send of the same target, a request and a re-send of one
+target spending in one cycle, re-sends first, the dequeue path with its
+queue, the egress order, sends taking their slot in the bank that no
+re-send reads, and the pick kept off the bank of the last enqueue. Both
+models check no loss, no duplicate, per-target order and no deadlock, under
+the mesh's promise of one grant per retry. The pipeline model also checks
+credit conservation, both bank rules, that a first send leaves after every
+re-send of its target whose retry reached R[t] before the send's
+commitment, and both latency bounds while the traffic condition holds. It
+leaves out the front end, configuration packets, responses and the
+response queue, the reserved rows and the enqueue's bank preference, the
+RTL's pop one cycle after the pick, full queues (they take four requests)
+and starvation. The testbench alone covers these, stream order with
+responses, and the bounds with more flits in flight than three requests
+can give.
 
 
 Estimates

@@ -116,3 +116,30 @@ Open points
   x = 168 um against about 84 tracks, as before. Extra logic in credit_ctrl that crosses the retry
   group will use up the M6 track that the new margin gives, and then needs the egress logic east of
   the group or a wider slot.
+
+The changed RTL
+---------------
+
+The RTL of commit d555abf (credited and dequeue queues, 94,044 synthesized cells) was placed and routed
+with this margin at commit 6b14fe8. The first route of the global-route stage ended with no overflow,
+but the stage then repairs setup and hold (1,947 hold buffers, 15,949 cells resized) and routes the
+changed nets incrementally. That incremental route runs no congestion iterations, and its report
+listed 12 gcell edges one track over capacity, all horizontal, in the logic between x = 182 and 192 um
+and y = 22 and 44 um where the hold buffers went. The previous layouts' "2 edges" had come from the
+same report, after the repair, not from the first route.
+
+Since commit 1f0d748 the stage routes the whole design again once the repairs are placed, with the
+congestion iterations of a first route. It took seconds.
+
+================================================= ========= ========= ==============
+Global-route stage, RTL d555abf                   SS setup  FF hold   Edges over
+================================================= ========= ========= ==============
+first route, before the repairs                   n/a       n/a       0
+incremental route after the repairs (6b14fe8)     +26.1     +10.0     12
+whole design routed again (1f0d748)               +24.2     +9.4      0
+================================================= ========= ========= ==============
+
+Setup and hold are the stage's own estimate from global-route parasitics. Detailed routing of the
+re-routed stage ended with 0 violations, and the tightest area stayed at 119% of what detailed
+routing fills with ease. Commit 4c01316 deletes the report before routing, because the router writes
+it only when an edge is over capacity.
