@@ -43,8 +43,9 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # SRAMS ON THE REGISTER TREE
-# The SRAMs of each group share one buffer in their channel, fed by a tap
-# buffer that stands beside the driver of a net of the free (ungated)
+# Each SRAM of a group has its own buffer beside its clock pin, and the
+# group's buffers are fed by a tap buffer that stands beside the driver of
+# a net of the free (ungated)
 # clk_mesh tree, so that the tree net itself takes one short stub. The net
 # is the one that brings the SRAMs' clock pins nearest to 60 ps before the
 # mean clock arrival of the registers that feed them. Clocked early, an
@@ -180,10 +181,18 @@ foreach group $groups {
     [$inst findITerm clk] connect $first
   }
   set clock_pins [get_pins [lmap name $names {string cat $name /clk}]]
-  # Four SRAM clock pins take 100 fF, so a BUFx8 gave 105 ps of slew at TT
-  set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $clock_pins -location [list $x $y] \
-    -buffer_name sram_clock_buffer -net_name sram_clock_net]
-  set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [get_full_name $buffer]/A] \
+  # Each SRAM clock pin takes 25 fF. One buffer for the group's four gave
+  # 105 ps of slew at TT as a BUFx8 and 67 ps as a BUFx24, against 60 ps,
+  # so each SRAM gets its own buffer beside its pin.
+  set buffers {}
+  foreach inst $group {
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    lappend buffers [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name sram_clock_buffer -net_name sram_clock_net]
+  }
+  set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+    -load_pins [get_pins [lmap buffer $buffers {string cat [get_full_name $buffer] /A}]] \
     -location [list $x $y] -buffer_name sram_clock_tap -net_name sram_clock_trunk]
   set tap_inst [$block findInst [get_full_name $tap]]
 
@@ -209,14 +218,14 @@ foreach group $groups {
   lassign $best error net tap_cell
   replace_cell $tap $tap_cell
   hang $tap_inst $net
-  foreach cell [list $tap $buffer] {
+  foreach cell [concat [list $tap] $buffers] {
     set_dont_touch $cell
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
   }
   set sram_arrival [mean_arrival $clock_pins slow]
   set registers [mean_arrival [get_pins [dict keys $arrivals]] slow]
   puts [format "SRAM clock: %s (%s) and %s drive %d SRAMs from %s, SRAMs at %.1f ps, %d input registers at %.1f ps, lead %.1f ps (slow)" \
-    [get_full_name $tap] $tap_cell [get_full_name $buffer] [llength $group] [$net getName] $sram_arrival \
+    [get_full_name $tap] $tap_cell "[llength $buffers] buffers" [llength $group] [$net getName] $sram_arrival \
     [dict size $arrivals] $registers [expr {$registers - $sram_arrival}]]
 }
 
