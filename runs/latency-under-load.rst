@@ -65,9 +65,9 @@ DR FF hold                   +3.5 ps       +3.1 ps
 ECO hold buffers             1,664         1,342
 final SS setup               +36.0 ps      +27.1 ps
 final SS / FF hold           +21.1 / +9.3  +24.2 / +9.9 ps
-routed cells                 104,648       106,274
+routed cells                 104,648       107,278
 cell area                    20,331 um2    21,039 um2
-SLVT share                   8.6%          7.1%
+SLVT share                   8.6%          5.4%
 ============================ ============= =================
 
 Clock insertion after the ECO, mean over the scan flops with the spread: clk_mesh 252.4 ps (18.9 ps)

@@ -100,6 +100,20 @@ Failing cases
   rows failed, worst +273.8 ps (msh_out_dest setup), and make stopped with an error.
 - A model file that does not exist: the session stopped on the read error and make failed.
 
+The re-closed layout
+--------------------
+
+``make views`` on the layout of commit 2cee90f (RTL d555abf, runs/latency-under-load.rst) read back
+within the same tolerance at every corner, with no failing row:
+
+====== ================================= ============
+Corner Worst difference (ps)             Port group
+====== ================================= ============
+SS     -0.66                             msh_out_tag, setup
+TT     -0.56                             msh_out_flit, setup
+FF     -0.36                             fill_out_data, setup
+====== ================================= ============
+
 Not checked
 -----------
 
