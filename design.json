@@ -48,6 +48,7 @@
     "files": [
       "tb/ref_model.sv",
       "tb/mesh_model.sv",
+      "tb/latency_model.sv",
       "tb/biobio_sam_tb.sv"
     ],
     "inc": [],
@@ -57,6 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=bounds",
       "+test=one_target",
       "+test=config",
       "+test=credits",

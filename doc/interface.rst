@@ -650,11 +650,17 @@ edge counts as before it. That cycle is e0, and the request's credit
 decision is in cycle e0 + 4. The request latency counts clk_mesh cycles
 from e0 to the cycle in which msh_out_valid shows the flit. A re-send is
 due in the later of the msh_rsp_valid cycle of its retry and the
-msh_crd_valid cycle of its grant, where the mesh's grants for t belong to
-t's retries in retry order. A credit that arrives while R[t] holds
-requests serves the oldest of them, so a re-send can leave before its own
-grant. The re-send latency counts from the due cycle to the cycle in which
-msh_out_valid shows the re-send.
+msh_crd_valid cycle of the credit that it spends. The pool C[t] spends its
+credits oldest first, in the order of the sends' commitments: a request
+that finds a credit commits at its decision, a send from W and a re-send
+at their pick, which for a re-send is four cycles before its
+msh_out_valid cycle. When a request's decision and a re-send's pick of one
+target fall in one cycle, the re-send commits first. A TARGET write's limit
+counts as credits that arrive in the cycle of its decision. The port cannot tell a grant from any other
+credit, so a grant that arrives before its retry can be spent by a first
+send, and the retried request then waits for the next credit of its
+target. The re-send latency counts from the due cycle to the cycle in
+which msh_out_valid shows the re-send.
 
 The bounds hold under this traffic condition, which the specification
 derives in its section Latency bounds:

@@ -370,7 +370,7 @@ No scheduler meets both bounds when granted re-sends and credited requests
 ask for more than one flit per mesh cycle, so each bound holds under a
 traffic condition on the mesh's returns. We count a re-send as due in the
 port cycle of its retry or of the credit that it spends, whichever is
-later.
+later, with each target's credits spent oldest first.
 
 - Re-send bound. Re-sends wait only for other re-sends. With at most two
   re-sends due in any two consecutive cycles, at most one re-send is ever
@@ -1100,8 +1100,12 @@ bench decides from the port events alone, by the rules of the Biobio-SAM
 interface (sections Credits and retries, and Latency and throughput
 figures), whether a request finds a credit, when a re-send is due and
 whether the traffic condition holds. A decision in cycle d is judged in
-d+4, when a re-send picked in d shows at the egress. The grant of a retry
-is the credit that the mesh model returns for the retried send. A request
+d+4, when a re-send picked in d shows at the egress. Each target's credits
+are paired with its commitments oldest first. A send from W is picked in a
+window that the ports bound (from its decision + 2 to its injection - 4,
+never while R[t] holds a request, in W[t] order), and where the pairing
+depends on where in that window it falls, the re-send is timed from both
+ends of its due range. A request
 is held to 9 cycles and a re-send to 7 whenever the condition holds over
 its lifetime, which reaches back over every re-send and credited request
 still waiting ahead of it. FIGURE request_latency_cycles and
@@ -1116,7 +1120,10 @@ and prints the counts instead of timing it:
 - the credited queue may have been full;
 - an earlier request of the same target is undecided and still waiting;
 - a retry bank is within four slots of full by the port's events;
-- a re-send near the lifetime has not seen its grant.
+- a send from W may have spent the re-send's credit, so its due cycle is
+  a range that straddles the bound;
+- a request of the target was committed in the re-send's pick cycle, or
+  another re-send's due cycle within the condition's window is a range.
 
 A probe, a request or re-send that a test means to be timed, fails the run
 when it goes untimed, so no directed case passes by leaving the condition.

@@ -38,13 +38,319 @@ RTL resolves it differently from the model: the enqueue always takes a reserved 
 stays off the enqueue's bank (doc/spec.rst, section on buffer banks). ``test=credits`` fills the buffer
 into that state; whether the collision happened is not visible at the ports.
 
+Latency under load
+------------------
+
+Until commit d555abf the bench timed only probes on an idle egress, and it
+exempted the R7 window. It now times every request that finds a credit and
+every re-send in all runs, from the port events alone, and holds each to
+its bound whenever the traffic condition holds over its lifetime (section
+Test of the Biobio-SAM specification). Cases the port events cannot decide
+are counted by reason and printed. The new cases were run on the RTL before
+d555abf (frozen at 6291815) and on the RTL of d555abf, each with the bench
+of this change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 28 24
+
+   * - Case
+     - Run
+     - RTL before d555abf
+     - RTL of d555abf
+   * - R7 window, retry and grant -1 to 6 cycles after e0
+     - latency
+     - 10 cycles at offsets 0, 1 and 2
+     - 6 to 9, pass
+   * - requests right behind configuration packets
+     - latency
+     - 10 cycles
+     - pass
+   * - a request behind one to four granted re-sends due five apart
+     - latency
+     - 10 cycles
+     - pass
+   * - credited requests behind a dequeue round robin over eight lists
+     - bounds
+     - up to 50 cycles
+     - pass
+   * - granted re-send beside a draining list while a read reply waits
+     - bounds
+     - re-send 9 cycles after its grant (offset sweep of 20)
+     - 6 at most, pass
+   * - 1,200 flits at full rate, re-sends due exactly five apart (331 on
+       the old RTL, 343 on the new)
+     - bounds
+     - requests up to 40 cycles
+     - requests 9, re-sends 6 at most, pass
+   * - every request and re-send of the existing runs
+     - all
+     - fails config, credits, resets, retry and every random seed
+     - pass with the due cycle of the credit spent (below)
+
+With the interface's earlier definition of the due cycle, which dated a
+re-send by its own grant and paired t's grants with t's retries in retry
+order, the latency, bounds, workload, config, credits, one_target, resets,
+passthrough and random seed 3 runs passed on the RTL of d555abf. Three runs
+failed on the re-send bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Run
+     - Failures
+     - Worst and cause seen at the ports
+   * - +test=retry
+     - 11
+     - 38 cycles (target 15, limit 1, retry storm with early grants)
+   * - +test=random +seed=1
+     - 2
+     - 9 cycles (target 53)
+   * - +test=random +seed=2
+     - 17
+     - 34 cycles (targets 16 and 47)
+
+Both causes lay in that definition, while the RTL spends credits as the
+credit rules say.
+
+- A grant that arrives before its retry raises C[t] while R[t] is still
+  empty, and a first send of the target may take it, as the interface's
+  case "Two credits and one retry" allows. The retried request then
+  waits for a later credit, and the later retries of that target inherit
+  the wait (retry run, target 15 of limit 1, up to 38 cycles).
+- A re-send whose retry finds a spare credit is picked long before its
+  own grant, so it competes for the pick cycles without being due in the
+  condition's count. In the retry run at cycles 2505 to 2510 six re-sends
+  were picked in six cycles, three of them before their grants. Re-send
+  342 (target 52) became due at 2505 and was picked at 2509, 8 cycles
+  before injection. Ids 754 and 896 are the same case.
+
+Due cycle of the credit spent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface now dates a re-send by the credit that it spends (section
+Latency and throughput figures), and the bench follows it. For each target
+it lists the credits in arrival order, with a TARGET write's limit as
+credits at the write's decision, and the commitments in cycle order: a
+request that found a credit at its decision, a re-send at its pick four
+cycles before it leaves, and a send from W at its pick. The k-th
+commitment spends the k-th credit, and the re-send is due at the later of
+its retry and that credit. The traffic condition counts due re-sends the
+same way.
+
+The ports do not show when a send from W is picked, so the bench bounds the
+pick by what the specification fixes:
+
+- at least two cycles after its decision and at least four before it
+  leaves;
+- never in the cycle of a re-send's pick (one pick per cycle) and never
+  while R[t] holds a request;
+- after the pick of the send from W that left before it, and not before
+  the fourth send from W before it has left, since sends from W leave in
+  pick order through three pick stages and a 4-entry queue;
+- in the order of W[t].
+
+When the window of a send from W still holds a re-send's pick, or a
+request of the target was decided in that pick cycle, the re-send's due
+cycle is known only as a range. We then time the re-send from both ends.
+It passes when the latency from the earliest due cycle is within the
+limit, fails when the latency from the latest is over it, and is counted
+as undecided by its reason otherwise. The figure takes the latency from the
+earliest end. In the condition's count the range counts as uncertain.
+
+We checked the windows against the RTL once, in a build of the bench that
+also printed the scheduler's picks (not part of the bench). In ten runs
+(all but resets and passthrough) every one of 11,882 windows held the
+RTL's dequeue pick of its target in W[t] order (as an ordered subsequence
+where undecided requests of the target also went through W). The mean
+width was 2 to 28 cycles per run. Every re-send pick the bench infers
+(four cycles before injection, 5,660 of them) was a pick of the RTL.
+
+With this bench every run passes on the RTL of d555abf. The sign-off run of
+this change (bench, coverage and mutants only) ends in SIGNOFF PARTIAL with
+lock, design, bench, coverage and mutants passing, and its bench gives the
+figures below. Our own build of the bench gave the same figures run for
+run, and the old column comes from that build with the bench of the
+grant-dated definition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 18 22 22
+
+   * - Run
+     - Requests, worst (timed)
+     - Re-sends, worst (timed)
+     - Re-sends outside the condition, undecided
+     - Grant-dated bench
+   * - +test=workload
+     - 6 (1,384)
+     - none
+     - 0, 0
+     - pass
+   * - +test=latency
+     - 9 (340)
+     - 6 (214)
+     - 0, 0
+     - pass
+   * - +test=bounds
+     - 9 (1,296)
+     - 6 (387)
+     - 0, 0
+     - pass
+   * - +test=one_target
+     - 6 (945)
+     - none
+     - 0, 0
+     - pass
+   * - +test=config
+     - 6 (501)
+     - none
+     - 0, 0
+     - pass
+   * - +test=credits
+     - 6 (435)
+     - 5 (18)
+     - 0, 0
+     - pass
+   * - +test=retry
+     - 6 (595)
+     - 7 (1,422)
+     - 1,018, 383
+     - 11 failures, worst 38 (2,077 re-sends timed)
+   * - +test=resets
+     - 7 (83)
+     - 6 (115)
+     - 0, 0
+     - pass, requests 9 (130 timed)
+   * - +test=passthrough
+     - none
+     - none
+     - 0, 0
+     - pass
+   * - +test=random +seed=1
+     - 9 (973)
+     - 7 (144)
+     - 0, 0
+     - 2 failures, worst 9
+   * - +test=random +seed=2
+     - 9 (244)
+     - 7 (512)
+     - 5, 0
+     - 17 failures, worst 34
+   * - +test=random +seed=3
+     - 6 (6)
+     - 7 (1,514)
+     - 36, 7
+     - pass, re-sends 6 (1,234 timed)
+
+Every re-send whose due cycle was a range was settled by the timing from
+both ends, so none is undecided for its own credit. The undecided re-sends
+of the retry run have admission that may wait (313) or another re-send's
+range in their condition (70), and the 7 of random seed 3 the latter.
+Random seeds 1 and 2 leave 2 and 7 requests undecided for the same reason.
+
+- The retry run times fewer re-sends than before. A re-send that spends a
+  spare credit is now due at its retry, and this run's retry storms put
+  three due in two cycles far more often than the grants did, so 1,018
+  fall outside the condition (613 before).
+- The resets run times 83 requests where it timed 130, because more of
+  its re-sends are now due within five cycles of one another.
+
+To see the check fail we kept every re-send out of its grant's first cycle
+and out of the two cycles after another re-send's pick, in a copy of the
+RTL. +test=retry then failed 112 re-sends (worst 49 cycles, for example
+id 47 of target 30, retry 891, credit spent 743, injected at 904) and
++test=random +seed=2 failed 164 (worst 17). +test=latency and
++test=bounds still passed, since their re-sends come five cycles apart.
+
+Other findings of this change:
+
+- The bench's old rule that a first send may follow a retry of its target
+  by at most 10 cycles contradicts the interface, which leaves a first
+  send committed before the retry reached R[t] free to leave later. It
+  failed random seed 3 on the new RTL. The check is now exact: a first
+  send decided after the retry reached R[t] must not leave before the
+  re-send.
+- The loaded re-send of +test=retry ran with one retry bank full, outside
+  the traffic condition, and was only printed against 16 cycles. It now
+  runs with both banks free and is held to 7.
+- An early run of the model put re-sends in the condition while an older
+  re-send still waited for its pick, and failed four of them at 8 cycles.
+  The lifetime now reaches back over everything still waiting ahead.
+
 Mutants
 -------
 
-With the tests above, sign-off catches 26 of 30 drawn mutants over all modules and 18 of 20 in control
-logic (CI run on commit e005e8a). Of the survivors, mutant 6 (a response-queue entry captured half a
-cycle early), 9 (the response age counting out of order, which reaches the age-12 reservation in the
-same cycle) and 21 and 27 (the bank preference only) change no output on any path that we found.
-Mutant 101 (one term of the request buffer's one-entry count) looks functional and no run reaches it;
-104 only adds stalls when one list drains alone on a target other than the one ``test=one_target``
-drives. Both are listed as weaknesses of the bench.
+Before this change sign-off caught 26 of 30 drawn mutants over all modules
+and 18 of 20 in control logic (CI run on commit e005e8a). Mutants 101 and
+104 of that draw were functional and survived. Both are caught now, shown
+with that draw's mutated netlist and the new bench on the RTL before
+d555abf.
+
+- 101 (``!pending_append[t]`` inverted in ``count_one`` of
+  request_buffer, list 40) leaves a stale second entry when a pop meets an
+  append on a list of two settled entries. +test=credits now does that on
+  every target, with the head picked in the decision cycle of the third
+  request. Target 40 sends a flit twice ("first send duplicated").
+- 104 (``ready_bank[t] == enqueue_slot[8:7]`` stuck at 1, list 23) stalls
+  a draining list after every enqueue. +test=one_target now drains every
+  target alone for 20 cycles. Target 23 gave 4 injections in 20 cycles.
+
+On the RTL of d555abf, with the bench that dates a re-send by the credit
+that it spends, every run passes and sign-off runs the mutants on the
+project itself. It caught 26 of 30 over all modules and 19 of 20 in control
+logic, with lines covered 100% (675 of 675) and branches 99.3% (286 of
+288). A copy of the project in which the re-send bound of the three
+failing runs only printed gave the same figures before. The uncovered branches are the
+credit count's saturation at 15 in credit_ctrl and the response age
+holding at 31 in egress_arbiter. 101 has the same text in this draw and
+is caught by +test=credits. The earlier mutants stand as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mutant
+     - Outcome on the RTL of d555abf
+   * - 6, now 7
+     - Survives. The clock of the response-queue entry 3 is inverted, so
+       the entry takes its data at the falling edge of the cycle in which
+       it is written instead of the next rising edge. Data and enable come
+       from registers that change only at rising edges, so the value is
+       the same, and the entry is not read in its write cycle (a written
+       entry is never the head of a non-empty queue, and an empty queue's
+       head is qualified by its count). We found no output that differs.
+   * - 9, now 9
+     - Survives. With bit 1 of ``response_age + 1`` inverted the age runs
+       0, 3, 6, 5, 4, 7, 10, 9, 8, 11, 14 and so reaches 12 or more after
+       10 cycles at the head instead of 12. The response then passes a
+       credited request two cycles earlier. That happens only outside the
+       traffic condition, and the order between responses and sends is
+       free at the ports, so no check of the bench can see it. A check of
+       the 12-cycle rule itself would need the head's waiting time, which
+       the bench does not model.
+   * - 21 and 27
+     - Gone from the draw. Both were terms of ``settled_one`` in the old
+       credit count, which d555abf rewrote. Numbers 21 and 27 are now
+       request_buffer mutants, both caught.
+   * - 5 (new)
+     - Survives. ``mesh_reset`` stuck at 1 in the enable of the S4 clock
+       gate only clocks S4 in every cycle. Its data registers are qualified
+       by the S4 valid register, which is not gated. We found no output
+       that differs.
+   * - 18 (new)
+     - Survives, open. The term of ``list_one`` in retry_buffer for an
+       empty list with a pending append is stuck at 0, so in the cycle a
+       retry enters an empty R[t] the list counts as holding more than
+       one, and a request decided then would join W[t]. We added the R7
+       window behind the dequeue round robin to +test=bounds for it (retry
+       and grant 0 to 3 cycles after e0), but the run gives the same
+       timing with and without the mutant, so that cycle is not reached
+       yet.
+   * - 107 (new)
+     - Survives, open. ``link_valid`` stuck at 1 for the next pointer of
+       retry slot 207 lets a stale link register rewrite it. It shows only
+       when slot 207 sits inside an R[t] of two or more while the link
+       register still names it.
+

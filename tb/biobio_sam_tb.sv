@@ -2,31 +2,22 @@
 module biobio_sam_tb;
   import biobio_sam_ref_pkg::*;
   import biobio_sam_mesh_pkg::*;
+  import biobio_sam_latency_pkg::*;
 
   // SPECIFICATION FIGURES
-  localparam int REQUEST_LATENCY_LIMIT = 9;
-  localparam int RESEND_LATENCY_LIMIT = 7;
   localparam int REQUEST_BUFFER_ENTRIES = 512;
   localparam int RETRY_BUFFER_ENTRIES = 256;
   localparam int INGRESS_FIFO_ENTRIES = 8;
 
-  // The request latency is counted from the synchronizer output, which the
-  // bench cannot see. The specification puts a two-flop synchronizer on the
-  // Gray write pointer, which moves at the accepting clk_agent edge, so the
-  // pointer shows the flit no earlier than the second clk_mesh edge after
-  // that edge. We count from that second edge, so the figure can only be
-  // larger than the defined one, never smaller.
+  // The synchronized pointer shows a flit at the second clk_mesh edge after
+  // its accepting clk_agent edge (e0), and its decision is in e0+4
   localparam int SYNCHRONIZER_EDGES = 2;
   localparam int MESH_RESET_ACTED_EDGES = 4;   // synchronizer, registered copy, register, one spare
   localparam int AGENT_RESET_ACTED_EDGES = 2;  // synchronizer flops
 
   // BENCH BOUNDS
-  // A retry this old must keep first sends of its target back. The
-  // specification fixes neither the path of a retry into R[t] nor the depth
-  // from a pick in W[t] to the egress, so the bound leaves room for both.
-  localparam int RETRY_BLOCK_CYCLES = 10;
+  localparam int RETRY_ENTRY_EDGES = 2;        // a retry reaches R[t] two edges after its port cycle
   localparam int STARVATION_CYCLES = 200;      // a re-send with a credit waits no longer, even in a storm
-  localparam int LOADED_RESEND_CYCLES = 16;    // granted re-send under full send load
   localparam int TARGET_SETTLE_CYCLES = 8;     // a target this long without traffic reads as idle
   localparam int BACKLOG_AGE_CYCLES = 12;      // a request this old is past the front end
   localparam int WINDOW_CYCLES = 1000;
@@ -97,9 +88,11 @@ module biobio_sam_tb;
   string        test_name;
   int           seed;
   int           errors;
+  int           shown_errors;
   sam_reference reference;
   random_source random;
   mesh_model    mesh;
+  latency_model timing;
 
   flit_record   records[$];
   flit_record   by_id[int unsigned];
@@ -114,6 +107,14 @@ module biobio_sam_tb;
   int unsigned  next_id;
   bit           capture_reads;
   flit_record   captured[$];
+
+  // mesh events placed relative to a flit's e0 when it is accepted
+  int unsigned  trigger_id;          // request that places a retry and its grant
+  bit           trigger_read;        // next configuration read places a grant
+  int unsigned  trigger_credit_id;   // request that places a credit
+  flit_record   trigger_record;
+  int           trigger_target;
+  int           trigger_offset;
 
   int           spent[64];
   int           returned[64];
@@ -143,10 +144,6 @@ module biobio_sam_tb;
   logic [511:0] fill_history_data[2];
 
   // FIGURES
-  int           request_latency_max;
-  int           resend_latency_max;
-  int           request_probes;
-  int           resend_probes;
   bit           ingress_measure;
   bit           ingress_started;
   int           ingress_cycles;
@@ -162,7 +159,7 @@ module biobio_sam_tb;
   // REPORTING
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40)
+    if (errors <= shown_errors)
       $display("BENCH FAIL t=%0.3f ns mesh cycle %0d: %s", $realtime, mesh_cycle, message);
   endfunction
 
@@ -216,11 +213,15 @@ module biobio_sam_tb;
   endfunction
 
   // ahead of the queue, behind the flit already on the port
-  function automatic int unsigned push_request_front(logic [51:0] address);
+  function automatic int unsigned push_request_front(logic [51:0] address, bit probe = 1'b0);
     logic [127:0] flit;
-    flit = request_flit(address, 1'b0);
+    flit = request_flit(address, probe);
     agent_queue.insert(agt_req_valid ? 1 : 0, flit);
     return flit[107:76];
+  endfunction
+
+  function automatic void push_read_front(logic [11:0] address);
+    agent_queue.insert(agt_req_valid ? 1 : 0, read_flit(address));
   endfunction
 
   function automatic void push_write(logic [11:0] address, logic [63:0] data);
@@ -350,6 +351,7 @@ module biobio_sam_tb;
           target = int'(address - ADDRESS_TARGET);
           if (target_idle(target)) begin
             reference.write_register(address, flit[63:0], 1'b0);
+            timing.on_pool(target, edge_cycle, int'(flit[19:16]));
           end else if (target_held(target)) begin
             reference.write_register(address, flit[63:0], 1'b1);
           end else begin
@@ -362,6 +364,11 @@ module biobio_sam_tb;
       end else begin
         record.kind = FLIT_READ;
         record.read_value = reference.read_register(address);
+        if (trigger_read) begin
+          // grant counted from the read's decision, e0 + 4
+          trigger_read = 1'b0;
+          mesh.add_credit(trigger_target, edge_cycle + SYNCHRONIZER_EDGES + 4 + trigger_offset, 1'b1);
+        end
         if (capture_reads) begin
           record.capture = 1'b1;
           captured.push_back(record);
@@ -382,6 +389,7 @@ module biobio_sam_tb;
         end
         response_queue.push_back(record);
       end
+      timing.on_other_flit(record, edge_cycle, record.kind == FLIT_READ);
     end else begin
       record.id = flit[107:76];
       if (by_id.exists(record.id))
@@ -393,12 +401,23 @@ module biobio_sam_tb;
         record.kind = FLIT_UNMATCHED;
         record.target = -1;
         response_queue.push_back(record);
+        timing.on_other_flit(record, edge_cycle, 1'b1);
       end else begin
         record.kind = FLIT_MAPPED;
         record.target = target;
         record.node = reference.target_node[target];
         first_queue[target].push_back(record);
         active[target]++;
+        timing.on_request(record, edge_cycle, target, record.latency_probe);
+        if (trigger_credit_id != 0 && record.id == trigger_credit_id) begin
+          trigger_credit_id = 0;
+          mesh.add_credit(trigger_target, edge_cycle + SYNCHRONIZER_EDGES + trigger_offset);
+        end
+        if (trigger_id != 0 && record.id == trigger_id) begin
+          trigger_id = 0;
+          mesh.add_response(trigger_record, 1'b1, edge_cycle + SYNCHRONIZER_EDGES + trigger_offset);
+          mesh.add_credit(trigger_record.target, edge_cycle + SYNCHRONIZER_EDGES + trigger_offset, 1'b1);
+        end
       end
     end
     records.push_back(record);
@@ -429,7 +448,6 @@ module biobio_sam_tb;
     int unsigned id;
     int target;
     int tag;
-    int latency;
     id = msh_out_flit[107:76];
     tag = int'(msh_out_tag);
     if (msh_out_flit[127]) begin
@@ -472,10 +490,15 @@ module biobio_sam_tb;
     end
     remove_first(target, record);
 
-    // a credit serves the oldest retried request first
-    if (retry_queue[target].size() > 0 && retry_queue[target][0].retry_cycle <= mesh_cycle - RETRY_BLOCK_CYCLES)
-      fail($sformatf("target %0d first send id %0d while id %0d has waited %0d cycles for its re-send",
-                     target, id, retry_queue[target][0].id, mesh_cycle - retry_queue[target][0].retry_cycle));
+    // A credit serves the oldest retried request first. A first send can
+    // be committed no earlier than its decision, so one decided after a
+    // retry reached R[t] must not leave ahead of that re-send. One committed
+    // earlier may leave late when the egress is busy.
+    if (retry_queue[target].size() > 0
+        && record.accept_cycle + SYNCHRONIZER_EDGES + 4 >= retry_queue[target][0].retry_cycle + RETRY_ENTRY_EDGES)
+      fail($sformatf("target %0d first send id %0d, decided in cycle %0d, ahead of the re-send of id %0d, whose retry reached R[t] in cycle %0d",
+                     target, id, record.accept_cycle + SYNCHRONIZER_EDGES + 4, retry_queue[target][0].id,
+                     retry_queue[target][0].retry_cycle + RETRY_ENTRY_EDGES));
 
     if (tag_owner[tag] != null)
       fail($sformatf("first send id %0d on retry slot %0d that still holds id %0d", id, tag, tag_owner[tag].id));
@@ -486,16 +509,7 @@ module biobio_sam_tb;
     record.output_cycle = mesh_cycle;
     record.sends++;
     spend(target);
-
-    if (record.latency_probe) begin
-      latency = int'(mesh_cycle - (record.accept_cycle + SYNCHRONIZER_EDGES));
-      request_probes++;
-      if (latency > request_latency_max)
-        request_latency_max = latency;
-      if (latency > REQUEST_LATENCY_LIMIT)
-        fail($sformatf("request latency %0d cycles for id %0d, the specification's limit is %0d",
-                       latency, id, REQUEST_LATENCY_LIMIT));
-    end
+    timing.on_first_send(record, mesh_cycle);
     mesh.on_send(record, mesh_cycle);
   endfunction
 
@@ -503,7 +517,6 @@ module biobio_sam_tb;
     flit_record record;
     int tag;
     int target;
-    int latency;
     tag = int'(msh_out_tag);
     record = tag_owner[tag];
     if (record == null || record.state != STATE_RETRIED) begin
@@ -524,20 +537,7 @@ module biobio_sam_tb;
     record.sends++;
     eligible_since[target] = -1;
     spend(target);
-    if (record.resend_probe) begin
-      record.resend_probe = 1'b0;
-      if (record.grant_cycle < 0) begin
-        fail($sformatf("re-send of id %0d came before its grant", record.id));
-      end else begin
-        latency = int'(mesh_cycle - record.grant_cycle);
-        resend_probes++;
-        if (latency > resend_latency_max)
-          resend_latency_max = latency;
-        if (latency > RESEND_LATENCY_LIMIT)
-          fail($sformatf("re-send latency %0d cycles for id %0d, the specification's limit is %0d",
-                         latency, record.id, RESEND_LATENCY_LIMIT));
-      end
-    end
+    timing.on_resend(record, mesh_cycle);
     mesh.on_send(record, mesh_cycle);
   endfunction
 
@@ -633,6 +633,7 @@ module biobio_sam_tb;
     record = response_queue.pop_front();
     if (!response_matches(record, why))
       fail($sformatf("response for %s: %s", describe(record), why));
+    timing.on_response_out(record, mesh_cycle);
     record.state = STATE_DONE;
     record.appeared = 1'b1;
     record.output_cycle = mesh_cycle;
@@ -657,6 +658,7 @@ module biobio_sam_tb;
       record.retry_cycle = mesh_cycle;
       record.grant_cycle = -1;
       retry_queue[target].push_back(record);
+      timing.on_retry(record, mesh_cycle, 1'b0);
     end else begin
       record.state = STATE_DONE;
       tag_owner[record.tag] = null;
@@ -664,12 +666,13 @@ module biobio_sam_tb;
     end
   endfunction
 
-  function automatic void deliver_credit(int target);
+  function automatic void deliver_credit(int target, bit grant);
     msh_crd_valid = 1'b1;
     msh_crd_target = 6'(target);
     returned[target]++;
     last_activity[target] = mesh_cycle;
     last_credit_cycle[target] = mesh_cycle;
+    timing.on_credit(target, mesh_cycle, grant);
     if (returned[target] > spent[target])
       fail($sformatf("bench: more credits than sends for target %0d", target));
     if (retry_queue[target].size() > 0 && retry_queue[target][0].grant_cycle < 0)
@@ -707,6 +710,19 @@ module biobio_sam_tb;
     return -1;
   endfunction
 
+  // retry slots held by sends on the mesh
+  function automatic void count_slots(output int total, output int bank_zero);
+    total = 0;
+    bank_zero = 0;
+    for (int g = 0; g < 256; g++) begin
+      if (tag_owner[g] != null) begin
+        total++;
+        if (g < 128)
+          bank_zero++;
+      end
+    end
+  endfunction
+
   // FILL PASS-THROUGH
   // fill_in is known from time 0, so fill_out is judged from the third
   // edge on, two edges after the first known fill_in
@@ -737,6 +753,9 @@ module biobio_sam_tb;
     int target;
     int credits;
     int backlog;
+    int total;
+    int bank_zero;
+    bit grant;
     bit judged;
 
     // egress registered at this edge; the clk_mesh registers take a
@@ -796,18 +815,23 @@ module biobio_sam_tb;
     msh_crd_valid = 1'b0;
     msh_crd_target = 6'(random.range(0, 63));
     if (!mesh_in_reset) begin
+      mesh.pace_step(mesh_cycle);
       item = mesh.take_response(mesh_cycle);
       if (item != null)
         deliver_response(item);
       target = mesh.take_credit(mesh_cycle);
+      grant = target >= 0 && mesh.taken_grant;
       if (mesh.backlog_mode) begin
         target = pick_backlog_credit();
+        grant = 1'b0;
         if (egress_measure && target < 0)
           egress_dry_cycles++;
       end
       if (target >= 0)
-        deliver_credit(target);
+        deliver_credit(target, grant);
     end
+    count_slots(total, bank_zero);
+    timing.step(mesh_cycle, bank_zero, total - bank_zero);
   endfunction
 
   // AGENT SIDE
@@ -878,6 +902,7 @@ module biobio_sam_tb;
     $display("bench: rst_mesh_n falls at %0.3f ns, mesh cycle %0d, %0d flits accepted", $realtime, mesh_cycle, records.size());
     mesh_in_reset = 1'b1;
     mesh_reset_fall_cycle = mesh_cycle;
+    timing.on_mesh_reset(mesh_cycle);
     mesh_reset_boundary = records.size();
     mesh_reset_pending = 1'b1;
     accepted_in_mesh_reset = 0;
@@ -886,6 +911,7 @@ module biobio_sam_tb;
     repeat (cycles) @(posedge clk_mesh);
     #(0.6 * mesh_period);
     rst_mesh_n = 1'b1;
+    timing.on_reset_release(mesh_cycle);
     $display("bench: rst_mesh_n rises at %0.3f ns, %0d flits accepted in reset", $realtime, accepted_in_mesh_reset);
     mesh_in_reset = 1'b0;
     if (accepted_in_mesh_reset > INGRESS_FIFO_ENTRIES)
@@ -939,6 +965,7 @@ module biobio_sam_tb;
       fail("bench: configuration packet in flight at an agent reset");
     rst_agent_n = 1'b0;
     agent_reset_fall_time = $realtime;
+    timing.on_agent_reset(mesh_cycle);
     $display("bench: rst_agent_n falls at %0.3f ns, %0d flits accepted", $realtime, records.size());
     agent_epoch++;
     for (int i = scan_start; i < records.size(); i++) begin
@@ -950,6 +977,7 @@ module biobio_sam_tb;
     repeat (cycles) @(posedge clk_agent);
     #(0.5 * agent_period);
     rst_agent_n = 1'b1;
+    timing.on_reset_release(mesh_cycle);
     $display("bench: rst_agent_n rises at %0.3f ns", $realtime);
   endtask
 
@@ -1076,10 +1104,31 @@ module biobio_sam_tb;
     end
   endtask
 
+  // Every request that found a credit and every re-send, each held to its
+  // bound when the traffic condition held over its lifetime
+  task automatic latency_checks();
+    timing.finish();
+    foreach (timing.failures[i])
+      fail(timing.failures[i]);
+    $display("bench: latency model: %0d requests found a credit, %0d timed, %0d outside the traffic condition",
+             timing.requests_found, timing.requests_timed, timing.requests_broken);
+    $display("bench: latency model: %0d re-sends timed, %0d outside the traffic condition",
+             timing.resends_timed, timing.resends_broken);
+    $display("bench: latency model undecided: %0d requests, %0d re-sends, %0d left out at a reset",
+             timing.requests_undecided, timing.resends_undecided, timing.excluded_count);
+    foreach (timing.undecided_reasons[reason])
+      $display("bench: latency model undecided, %s: %0d", reason, timing.undecided_reasons[reason]);
+    if (timing.requests_timed > 0)
+      $display("FIGURE request_latency_cycles %0d", timing.request_max);
+    if (timing.resends_timed > 0)
+      $display("FIGURE resend_latency_cycles %0d", timing.resend_max);
+  endtask
+
   task automatic finish_run();
     if (mesh_reset_edges < MESH_RESET_ACTED_EDGES || agent_reset_edges < AGENT_RESET_ACTED_EDGES)
       fail("bench: a reset never acted, so its outputs were never judged");
     final_checks();
+    latency_checks();
     $display("FIGURE cycles %0d", mesh_cycle);
     $display("bench: %0d flits accepted, %0d injected, %0d mesh cycles", records.size(), injections, mesh_cycle);
     if (errors == 0)
@@ -1241,9 +1290,51 @@ module biobio_sam_tb;
     if (agent_queue.size() == 0)
       fail("bench: the agent stopped sending inside the one-target window");
     check_egress("target 4 alone");
+    mesh.hold_credit[4] = 1'b1;
+    replace_agent_queue();
+    mesh.hold_credit[4] = 1'b0;
+    wait_drain(40, 30000);
+
+    // Every other target drains its list alone the same way, for a short
+    // window, while its own requests keep arriving
+    for (int t = 0; t <= last_direct_target(); t++) begin
+      int window;
+      int sent;
+      int dry;
+      longint last;
+      if (t == 4)
+        continue;
+      mesh.hold_credit[t] = 1'b1;
+      for (int n = 0; n < 90; n++)
+        void'(push_request(address_for_target(t)));
+      while (first_queue[t].size() < 30)
+        wait_cycles(1);
+      mesh.hold_credit[t] = 1'b0;
+      wait_cycles(10);
+      sent = 0;
+      dry = 0;
+      last = last_injection_cycle;
+      for (window = 0; window < 20; window++) begin
+        wait_cycles(1);
+        if (last_injection_cycle == mesh_cycle)
+          sent++;
+        else if (in_flight(t) >= int'(reference.target_limit[t]))
+          dry++;
+      end
+      if (agent_queue.size() == 0)
+        fail($sformatf("bench: the agent stopped sending inside the window of target %0d", t));
+      if (sent + dry < window)
+        fail($sformatf("target %0d alone: %0d injections in %0d cycles while its list held requests, %0d without a credit",
+                       t, sent, window, dry));
+      replace_agent_queue();
+      wait_drain(10, 4000);
+    end
   endtask
 
   // LATENCY
+  // A probe is a request or re-send that the test means to be timed. The
+  // latency model must find it timed under the traffic condition, or the
+  // run fails, so no case here can pass by going untimed.
   task automatic resend_probe(int target);
     int unsigned id;
     flit_record record;
@@ -1252,33 +1343,54 @@ module biobio_sam_tb;
     wait_state(record, STATE_SENT, 100, "resend probe first send");
     mesh.add_response(record, 1'b1, mesh_cycle + 3);
     wait_state(record, STATE_RETRIED, 100, "resend probe retry");
+    timing.probe_resend(record);
     wait_cycles(20);
-    record.resend_probe = 1'b1;
-    mesh.add_credit(target, mesh_cycle + 1);
+    mesh.add_credit(target, mesh_cycle + 1, 1'b1);
     wait_state(record, STATE_SENT, 100, "resend probe re-send");
     mesh.add_response(record, 1'b0, mesh_cycle + 2);
     mesh.add_credit(target, mesh_cycle + 4);
     wait_drain(20);
   endtask
 
+  // a send of target, retried, waiting in R[target] with no credit
+  task automatic retried_waiting(int target, output flit_record record);
+    int unsigned id;
+    id = push_request(direct_address(target));
+    wait_accepted(id, record);
+    wait_state(record, STATE_SENT, 100, "retried send");
+    mesh.add_response(record, 1'b1, mesh_cycle + 2);
+    wait_state(record, STATE_RETRIED, 100, "retry");
+  endtask
+
+  task automatic accept_and_return(flit_record record, int target, int delay);
+    mesh.add_response(record, 1'b0, mesh_cycle + delay);
+    mesh.add_credit(target, mesh_cycle + delay + 1);
+  endtask
+
+  function automatic bit found_credit(flit_record record);
+    model_request item;
+    item = timing.lookup(record);
+    return item != null && item.found && item.credit_class == CLASS_CREDITED;
+  endfunction
+
   task automatic test_latency();
     int unsigned id;
     flit_record first;
     flit_record second;
-    longint start;
-    longint decision;
-    longint resend_pick;
-    int latency;
-    int limited;
+    flit_record run[4];
+    model_request item;
+    longint base;
+    longint pick;
     push_standard_map(4);
     push_write(target_address(60), target_value(node_of(60), 1));
     push_write(target_address(62), target_value(node_of(62), 2));
-    mesh.manual[60] = 1'b1;
-    mesh.manual[61] = 1'b1;
-    mesh.manual[62] = 1'b1;
+    for (int t = 56; t < 60; t++)
+      push_write(target_address(t), target_value(node_of(t), 1));
+    for (int t = 56; t < 63; t++)
+      mesh.manual[t] = 1'b1;
     wait_drain();
 
-    // credited requests on an idle egress
+    // credited requests one at a time, then back to back
     for (int i = 0; i < 12; i++) begin
       if (i % 2 == 0)
         void'(push_request(hashed_address(), 1'b1));
@@ -1286,13 +1398,16 @@ module biobio_sam_tb;
         void'(push_request(direct_address(48 + i % 8), 1'b1));
       wait_drain(20);
     end
+    for (int i = 0; i < 12; i++)
+      void'(push_request(i % 3 == 0 ? direct_address(48 + i % 8) : hashed_address(), 1'b1));
+    wait_drain(20);
 
-    // grant to re-send on an idle egress
+    // grant to re-send
     for (int i = 0; i < 4; i++)
       resend_probe(60);
 
     // R7: target 61 (limit 4) keeps three credits after a retry, so the
-    // retried request goes again at once and a new request is not held
+    // retried request goes again at once and a new request finds a credit
     id = push_request(direct_address(61));
     wait_accepted(id, first);
     wait_state(first, STATE_SENT, 100, "R7 first send");
@@ -1305,61 +1420,48 @@ module biobio_sam_tb;
     wait_accepted(id, second);
     wait_state(second, STATE_SENT, 40, "R7 request behind a retried one");
     mesh.add_response(second, 1'b0, mesh_cycle + 2);
-    mesh.add_credit(61, mesh_cycle + 3);
+    mesh.add_credit(61, mesh_cycle + 3, 1'b1);
     mesh.add_credit(61, mesh_cycle + 4);
     mesh.add_credit(61, mesh_cycle + 5);
     wait_drain(20);
 
-    // R7 with A's retry and grant in one cycle, then B for target 62
-    // (limit 2), which finds a credit whatever the offset. B's decision is
-    // four cycles after its synchronizer output. The limit applies unless
-    // B then finds A in R[62] (from two edges after the retry until A's
-    // pick) or A's pick holds B's egress slot (a pick in the same cycle or
-    // two cycles before, or of the same target one cycle before); in those
-    // cases B joins W[62] and leaves after A's re-send.
-    limited = 0;
-    for (int offset = 0; offset <= 8; offset++) begin
+    // R7 window: A's retry and its grant arrive together, -1 to 6 cycles
+    // after B's synchronizer output (e0), with C[62] = 1 and empty lists.
+    // B finds a credit at every offset and leaves within the limit, and
+    // after A's re-send when A was picked in B's decision cycle or up to two
+    // cycles before.
+    for (int offset = -1; offset <= 6; offset++) begin
       id = push_request(direct_address(62));
       wait_accepted(id, first);
-      wait_state(first, STATE_SENT, 100, "R7 same-cycle first send");
-      wait_cycles(4);
-      start = mesh_cycle + 8;
-      mesh.add_response(first, 1'b1, start);
-      mesh.add_credit(62, start);
-      wait_cycles(offset);
-      id = push_request(direct_address(62));
-      wait_accepted(id, second);
-      wait_state(first, STATE_RETRIED, 40, "R7 same-cycle retry");
-      if (first.retry_cycle != last_credit_cycle[62])
-        fail($sformatf("bench: R7 retry in cycle %0d and grant in cycle %0d, intended together",
-                       first.retry_cycle, last_credit_cycle[62]));
-      wait_state(first, STATE_SENT, 40, "R7 same-cycle re-send");
-      resend_pick = last_resend_cycle - 4;
-      wait_state(second, STATE_SENT, 40, "R7 request after a same-cycle retry and grant");
-      decision = second.accept_cycle + SYNCHRONIZER_EDGES + 4;
-      latency = int'(second.output_cycle - (second.accept_cycle + SYNCHRONIZER_EDGES));
-      $display("bench: retry and grant %0d cycles after the synchronizer output, request latency %0d",
-               first.retry_cycle - (second.accept_cycle + SYNCHRONIZER_EDGES), latency);
-      if (decision < first.retry_cycle + 2 || decision > resend_pick + 2) begin
-        limited++;
-        request_probes++;
-        if (latency > request_latency_max)
-          request_latency_max = latency;
-        if (latency > REQUEST_LATENCY_LIMIT)
-          fail($sformatf("request latency %0d cycles for id %0d, which found a credit and empty lists, the specification's limit is %0d",
-                         latency, second.id, REQUEST_LATENCY_LIMIT));
-      end else if (second.output_cycle < last_resend_cycle) begin
-        fail($sformatf("id %0d left in cycle %0d ahead of the re-send of id %0d in cycle %0d, which was in R[62] at its decision",
+      wait_state(first, STATE_SENT, 100, "R7 window first send");
+      wait_cycles(6);
+      trigger_record = first;
+      trigger_offset = offset;
+      trigger_id = push_request(direct_address(62), 1'b1);
+      wait_accepted(trigger_id, second);
+      wait_state(first, STATE_RETRIED, 40, "R7 window retry");
+      timing.probe_resend(first);
+      if (first.retry_cycle - (second.accept_cycle + SYNCHRONIZER_EDGES) != offset
+          || last_credit_cycle[62] != first.retry_cycle)
+        fail($sformatf("bench: R7 window retry at %0d and grant at %0d, intended %0d after e0 %0d",
+                       first.retry_cycle, last_credit_cycle[62], offset, second.accept_cycle + SYNCHRONIZER_EDGES));
+      wait_state(first, STATE_SENT, 40, "R7 window re-send");
+      pick = last_resend_cycle - 4;
+      wait_state(second, STATE_SENT, 40, "R7 window request");
+      wait_cycles(6);
+      $display("bench: R7 window offset %0d, re-send picked %0d cycles after e0, request latency %0d",
+               offset, pick - (second.accept_cycle + SYNCHRONIZER_EDGES),
+               second.output_cycle - (second.accept_cycle + SYNCHRONIZER_EDGES));
+      if (offset >= 0 && offset <= 2 && !found_credit(second))
+        fail($sformatf("bench: R7 window offset %0d, id %0d not judged as finding a credit", offset, second.id));
+      if (pick >= second.accept_cycle + SYNCHRONIZER_EDGES + 2 && pick <= second.accept_cycle + SYNCHRONIZER_EDGES + 4
+          && second.output_cycle < last_resend_cycle)
+        fail($sformatf("id %0d left in cycle %0d ahead of the re-send of id %0d in cycle %0d, picked up to two cycles before its decision",
                        second.id, second.output_cycle, first.id, last_resend_cycle));
-      end
-      mesh.add_response(first, 1'b0, mesh_cycle + 2);
-      mesh.add_response(second, 1'b0, mesh_cycle + 3);
-      mesh.add_credit(62, mesh_cycle + 4);
-      mesh.add_credit(62, mesh_cycle + 5);
+      accept_and_return(first, 62, 2);
+      accept_and_return(second, 62, 3);
       wait_drain(20);
     end
-    if (limited < 3 || limited > 6)
-      fail($sformatf("bench: %0d of 9 same-cycle retry offsets fell under the latency limit", limited));
 
     // limit 1: a request behind a retried one waits for the second credit
     id = push_request(direct_address(60));
@@ -1367,13 +1469,13 @@ module biobio_sam_tb;
     wait_state(first, STATE_SENT, 100, "held request first send");
     mesh.add_response(first, 1'b1, mesh_cycle + 2);
     wait_state(first, STATE_RETRIED, 100, "held request retry");
+    timing.probe_resend(first);
     id = push_request(direct_address(60));
     wait_accepted(id, second);
     wait_cycles(30);
     if (second.state != STATE_PENDING)
       fail("target 60: a request went out with its only credit held by a retried request");
-    first.resend_probe = 1'b1;
-    mesh.add_credit(60, mesh_cycle + 1);
+    mesh.add_credit(60, mesh_cycle + 1, 1'b1);
     wait_state(first, STATE_SENT, 40, "held request re-send");
     mesh.add_response(first, 1'b0, mesh_cycle + 2);
     mesh.add_credit(60, mesh_cycle + 3);
@@ -1381,14 +1483,207 @@ module biobio_sam_tb;
     mesh.add_response(second, 1'b0, mesh_cycle + 2);
     mesh.add_credit(60, mesh_cycle + 3);
     wait_drain(20);
-    mesh.manual[60] = 1'b0;
-    mesh.manual[61] = 1'b0;
-    mesh.manual[62] = 1'b0;
 
-    if (request_probes < 16 || resend_probes < 5)
-      fail($sformatf("bench: %0d request and %0d re-send latency probes", request_probes, resend_probes));
-    $display("FIGURE request_latency_cycles %0d", request_latency_max);
-    $display("FIGURE resend_latency_cycles %0d", resend_latency_max);
+    // Requests right behind configuration packets, from a source that never
+    // pauses. The writes leave the map and the targets as they are.
+    for (int pattern = 0; pattern < 10; pattern++) begin
+      case (pattern)
+        0: push_write(ADDRESS_STATUS, 64'h0);
+        1: push_read(ADDRESS_SLICE_COUNT);
+        2: for (int n = 0; n < 3; n++) push_write(ADDRESS_STATUS, 64'h0);
+        3: for (int n = 0; n < 3; n++) push_read(region_base_address(n));
+        4: begin
+          void'(push_request(hashed_address(), 1'b1));
+          push_write(ADDRESS_HASH_MASK, 64'(HASH_MASK_RESET));
+        end
+        5: begin
+          void'(push_request(direct_address(50), 1'b1));
+          push_read(ADDRESS_HASH_MASK);
+        end
+        6: begin
+          push_write(ADDRESS_STATUS, 64'h0);
+          push_read(ADDRESS_STATUS);
+          push_write(ADDRESS_SLICE_COUNT, 64'd48);
+          push_read(target_address(3));
+        end
+        7: push_write(target_address(59), target_value(node_of(59), 1));
+        8: push_write(region_control_address(0), region_control_value(1'b1, 1'b1, 0));
+        default: begin
+          push_write(region_limit_address(1), 64'(DIRECT_BASE_PAGE + 40'hFFFF));
+          void'(push_request(direct_address(48), 1'b1));
+          push_read(region_limit_address(1));
+        end
+      endcase
+      void'(push_request(pattern % 2 == 0 ? hashed_address() : direct_address(49 + pattern % 4), 1'b1));
+      void'(push_request(hashed_address(), 1'b1));
+      wait_drain(20);
+    end
+
+    // a new request behind a run of n granted re-sends, due five cycles
+    // apart, with its decision moved across the run
+    for (int n = 1; n <= 4; n++) begin
+      for (int delay = 0; delay <= 5 * n + 4; delay++) begin
+        for (int i = 0; i < n; i++)
+          retried_waiting(56 + i, run[i]);
+        base = mesh_cycle + 12;
+        for (int i = 0; i < n; i++) begin
+          timing.probe_resend(run[i]);
+          mesh.add_credit(56 + i, base + 5 * i, 1'b1);
+        end
+        wait_cycles(delay);
+        id = push_request(hashed_address(), 1'b1);
+        for (int i = 0; i < n; i++) begin
+          wait_state(run[i], STATE_SENT, 60, "granted re-send of the run");
+          accept_and_return(run[i], 56 + i, 2);
+        end
+        wait_drain(10);
+      end
+    end
+    for (int t = 56; t < 63; t++)
+      mesh.manual[t] = 1'b0;
+  endtask
+
+  // BOUNDS
+  // Both latency bounds at the edge of the traffic condition: credited
+  // requests behind a long dequeue round robin, granted re-sends next to a
+  // read reply that waits behind a draining list, and a source that never
+  // pauses while the mesh makes re-sends due exactly five cycles apart.
+  task automatic test_bounds();
+    int unsigned id;
+    int waiting;
+    flit_record first;
+    flit_record second;
+    mesh.response_delay_min = 1;
+    mesh.response_delay_max = 2;
+    mesh.credit_delay_min = 1;
+    mesh.credit_delay_max = 2;
+    push_standard_map(15);
+    for (int t = 48; t < 56; t++)
+      push_write(target_address(t), target_value(node_of(t), 2));
+    push_write(target_address(57), target_value(node_of(57), 3));
+    push_write(target_address(60), target_value(node_of(60), 1));
+    wait_drain();
+
+    // credited requests behind a long dequeue round robin over eight lists
+    for (int t = 48; t < 56; t++)
+      mesh.hold_credit[t] = 1'b1;
+    for (int n = 0; n < 240; n++)
+      void'(push_request(direct_address(48 + n % 8)));
+    do begin
+      wait_cycles(1);
+      waiting = 0;
+      for (int t = 48; t < 56; t++)
+        waiting += first_queue[t].size();
+    end while (waiting < 200);
+    for (int t = 48; t < 56; t++)
+      mesh.hold_credit[t] = 1'b0;
+
+    // The R7 window behind the round robin: A (target 57, limit 3) is
+    // retried with its grant 0 to 3 cycles after B's e0, so that A enters
+    // R[57] up to B's decision. B finds a credit with one request in R[57]
+    // and must not fall back to W[57], where the round robin would hold it.
+    mesh.manual[57] = 1'b1;
+    for (int offset = 0; offset <= 3; offset++) begin
+      id = push_request_front(direct_address(57));
+      wait_accepted(id, first);
+      wait_state(first, STATE_SENT, 100, "R7 window first send behind the round robin");
+      trigger_record = first;
+      trigger_offset = offset;
+      trigger_id = push_request_front(direct_address(57), 1'b1);
+      wait_accepted(trigger_id, second);
+      wait_state(first, STATE_RETRIED, 40, "R7 window retry behind the round robin");
+      timing.probe_resend(first);
+      wait_state(first, STATE_SENT, 40, "R7 window re-send behind the round robin");
+      wait_state(second, STATE_SENT, 40, "R7 window request behind the round robin");
+      $display("bench: R7 window behind the round robin, offset %0d, re-send %0d and request %0d cycles after e0",
+               offset, last_resend_cycle - (second.accept_cycle + SYNCHRONIZER_EDGES),
+               second.output_cycle - (second.accept_cycle + SYNCHRONIZER_EDGES));
+      accept_and_return(first, 57, 2);
+      accept_and_return(second, 57, 3);
+      wait_cycles(4);
+    end
+    mesh.manual[57] = 1'b0;
+    waiting = 0;
+    for (int t = 48; t < 56; t++)
+      waiting += first_queue[t].size();
+    if (waiting < 40)
+      fail($sformatf("bench: the round robin fell to %0d waiting requests during the R7 window cases", waiting));
+
+    for (int n = 0; n < 360; n++) begin
+      if (n % 3 == 0)
+        void'(push_request(hashed_address(), 1'b1));
+      else
+        void'(push_request(direct_address(48 + n % 8)));
+    end
+    wait_drain(40, 30000);
+
+    // A granted re-send for target 60 while target 56 drains its list in
+    // every cycle and a read reply waits. The grant moves across the cycles
+    // around the read's decision.
+    mesh.manual[60] = 1'b1;
+    mesh.hold_credit[56] = 1'b1;
+    for (int n = 0; n < 330; n++)
+      void'(push_request(direct_address(56)));
+    while (first_queue[56].size() < 300)
+      wait_cycles(1);
+    mesh.hold_credit[56] = 1'b0;
+    for (int n = 0; n < 500; n++)
+      void'(push_request(direct_address(56)));
+    wait_cycles(20);
+    for (int offset = 0; offset < 20; offset++) begin
+      id = push_request_front(direct_address(60));
+      wait_accepted(id, first);
+      wait_state(first, STATE_SENT, 100, "first send beside a draining list");
+      mesh.add_response(first, 1'b1, mesh_cycle + 2);
+      wait_state(first, STATE_RETRIED, 100, "retry beside a draining list");
+      timing.probe_resend(first);
+      trigger_target = 60;
+      trigger_offset = offset;
+      trigger_read = 1'b1;
+      push_read_front(offset % 2 == 0 ? ADDRESS_STATUS : region_control_address(0));
+      wait_state(first, STATE_SENT, 100, "granted re-send beside a draining list");
+      accept_and_return(first, 60, 2);
+      wait_cycles(6);
+    end
+    if (first_queue[56].size() < 20)
+      fail($sformatf("bench: target 56 drained to %0d waiting requests during the read reply cases", first_queue[56].size()));
+    mesh.manual[60] = 1'b0;
+    wait_drain(40, 30000);
+
+    // Sustained ingress of credited requests while sends to targets 48 to
+    // 55 are retried so that their re-sends become due five cycles apart.
+    // Targets 52 to 55 (limit 1) take their due cycle from the grant.
+    for (int t = 48; t < 56; t++)
+      push_write(target_address(t), target_value(node_of(t), t < 52 ? 15 : 1));
+    wait_drain();
+    for (int t = 48; t < 56; t++) begin
+      mesh.pace[t] = 1'b1;
+      mesh.pace_grant[t] = t >= 52;
+    end
+    mesh.pace_again_percent = 50;
+    mesh.response_delay_max = 3;
+    mesh.credit_delay_max = 4;
+    for (int n = 0; n < 1200; n++) begin
+      if (n % 6 == 5)
+        void'(push_request(direct_address(48 + (n / 6) % 8)));
+      else
+        void'(push_request(hashed_address(), 1'b1));
+    end
+    ingress_cycles = 0;
+    ingress_accepted = 0;
+    ingress_started = 1'b0;
+    ingress_measure = 1'b1;
+    wait_agent_empty();
+    ingress_measure = 1'b0;
+    wait_drain(40, 30000);
+    $display("bench: %0d paced re-sends due exactly five cycles after the previous one", mesh.pace_count);
+    if (mesh.pace_count < 150)
+      fail($sformatf("bench: only %0d re-sends due exactly five cycles apart", mesh.pace_count));
+    if (ingress_accepted != ingress_cycles)
+      fail($sformatf("%0d flits accepted in %0d agent cycles from a source that never paused",
+                     ingress_accepted, ingress_cycles));
+    for (int t = 48; t < 56; t++)
+      mesh.pace[t] = 1'b0;
   endtask
 
   // CONFIGURATION
@@ -1731,12 +2026,12 @@ module biobio_sam_tb;
       mesh.add_response(first, 1'b1, mesh_cycle + 2);
       wait_cycles(10);
       start = mesh_cycle + 3;
-      mesh.add_credit(54, start);
+      mesh.add_credit(54, start, 1'b1);
       mesh.add_response(second, 1'b1, start + offset);
       wait_state(first, STATE_SENT, 100, "R2 re-send of the popped request");
       mesh.add_response(first, 1'b0, mesh_cycle + 2);
       mesh.add_credit(54, mesh_cycle + 3);
-      mesh.add_credit(54, mesh_cycle + 4);
+      mesh.add_credit(54, mesh_cycle + 4, 1'b1);
       wait_state(second, STATE_RETRIED, 100, "R2 retry of the appended request");
       wait_state(second, STATE_SENT, 100, "R2 re-send of the appended request");
       mesh.add_response(second, 1'b0, mesh_cycle + 2);
@@ -1744,21 +2039,43 @@ module biobio_sam_tb;
       wait_drain(10);
     end
     mesh.manual[54] = 1'b0;
-  endtask
 
-  // RETRIES
-  task automatic count_slots(output int total, output int bank_zero);
-    total = 0;
-    bank_zero = 0;
-    for (int g = 0; g < 256; g++) begin
-      if (tag_owner[g] != null) begin
-        total++;
-        if (g < 128)
-          bank_zero++;
+    // R2 on W of every target (limit 1): W[t] holds two settled requests,
+    // and its head is picked in the decision cycle of a third, whose credit
+    // comes two cycles after its e0, so that the pop meets the append on a
+    // list of two
+    for (int t = 0; t <= last_direct_target(); t++)
+      push_write(target_address(t), target_value(node_of(t), 1));
+    wait_drain(10);
+    for (int t = 0; t <= last_direct_target(); t++) begin
+      mesh.manual[t] = 1'b1;
+      id = push_request(address_for_target(t));
+      wait_accepted(id, first);
+      wait_state(first, STATE_SENT, 100, "R2 sweep first send");
+      mesh.add_response(first, 1'b0, mesh_cycle + 2);
+      waiting_list.delete();
+      for (int n = 0; n < 2; n++) begin
+        id = push_request(address_for_target(t));
+        wait_accepted(id, second);
+        waiting_list.push_back(second);
       end
+      wait_cycles(12);
+      trigger_target = t;
+      trigger_offset = 2;
+      trigger_credit_id = push_request(address_for_target(t));
+      wait_accepted(trigger_credit_id, third);
+      waiting_list.push_back(third);
+      foreach (waiting_list[n]) begin
+        wait_state(waiting_list[n], STATE_SENT, 100, "R2 sweep waiting request");
+        mesh.add_response(waiting_list[n], 1'b0, mesh_cycle + 2);
+        mesh.add_credit(t, mesh_cycle + 3);
+      end
+      wait_drain(10);
+      mesh.manual[t] = 1'b0;
     end
   endtask
 
+  // RETRIES
   task automatic test_retry();
     int unsigned id;
     flit_record first;
@@ -1805,7 +2122,7 @@ module biobio_sam_tb;
       wait_state(first, STATE_SENT, 100, "R1 send");
       start = mesh_cycle + 4;
       mesh.add_response(first, 1'b1, start);
-      mesh.add_credit(57, start + offset);
+      mesh.add_credit(57, start + offset, 1'b1);
       wait_state(first, STATE_RETRIED, 100, "R1 retry");
       wait_state(first, STATE_SENT, 60, "R1 re-send");
       if (last_credit_cycle[57] - first.retry_cycle != offset)
@@ -1829,7 +2146,7 @@ module biobio_sam_tb;
       start = mesh_cycle + 4;
       mesh.add_response(first, 1'b1, start);
       mesh.add_response(second, 1'b0, start + 1);
-      mesh.add_credit(59, start + offset);
+      mesh.add_credit(59, start + offset, 1'b1);
       mesh.add_credit(59, start + 1 - offset);
       wait_state(first, STATE_RETRIED, 100, "R1 retry");
       wait_state(first, STATE_SENT, 60, "R1 re-send");
@@ -1840,10 +2157,10 @@ module biobio_sam_tb;
     end
     mesh.manual[59] = 1'b0;
 
-    // A re-send held back by a bank write: A (target 57) waits in R[57]
-    // while B2 waits in W[62]. B2's credit comes near A's grant, so B2's
-    // dequeue writes its retry slot around the cycle that A's re-send would
-    // read. A's re-send is still held to the re-send limit.
+    // A dequeue near a granted re-send: A (target 57) waits in R[57] while
+    // B2 waits in W[62]. B2's credit comes near A's grant, so B2's dequeue
+    // takes its retry slot around the cycle that A's re-send reads. The
+    // send takes the other bank and A keeps the re-send limit.
     mesh.manual[57] = 1'b1;
     mesh.manual[62] = 1'b1;
     same_bank = 0;
@@ -1865,8 +2182,8 @@ module biobio_sam_tb;
       wait_state(first, STATE_RETRIED, 100, "bank block retry");
       wait_cycles(16);
       start = mesh_cycle + 6;
-      first.resend_probe = 1'b1;
-      mesh.add_credit(57, start);
+      timing.probe_resend(first);
+      mesh.add_credit(57, start, 1'b1);
       mesh.add_credit(62, start + offset);
       wait_state(first, STATE_SENT, 40, "bank block re-send");
       wait_state(second, STATE_SENT, 40, "bank block dequeue");
@@ -1886,8 +2203,6 @@ module biobio_sam_tb;
     end
     $display("bench: %0d re-sends with a dequeue into their bank nearby, %0d to %0d cycles after the grant",
              same_bank, resend_fastest, resend_slowest);
-    if (same_bank == 0)
-      fail("bench: no dequeue wrote the bank of a granted re-send");
     mesh.manual[57] = 1'b0;
     mesh.manual[62] = 1'b0;
 
@@ -1930,58 +2245,57 @@ module biobio_sam_tb;
         fail($sformatf("bench: retry bank %0d holds %0d slots, expected it full", full_bank,
                        full_bank == 0 ? bank_zero : total - bank_zero));
 
-      // a granted re-send under full send load (anti-starvation rule), for
-      // two direct and two hashed targets of limit 1. The waiting lists of
-      // targets 48 to 51 are sent from in every cycle, every such send
-      // writes the bank that the re-send reads, and no other re-send breaks
-      // the stream.
-      mesh.retry_percent = 0;
-      for (int t = 48; t < 52; t++)
-        mesh.hold_credit[t] = 1'b1;
-      for (int n = 0; n < 600; n++)
-        void'(push_request(direct_address(48 + n % 4)));
-      do begin
-        wait_cycles(1);
-        sent = 0;
-        for (int t = 48; t < 52; t++)
-          sent += first_queue[t].size();
-      end while (sent < 360);
-      for (int t = 48; t < 52; t++)
-        mesh.hold_credit[t] = 1'b0;
-      wait_cycles(20);
-      foreach (loaded_targets[i]) begin
-        target = loaded_targets[i];
-        start = mesh_cycle;
-        while (!target_idle(target) && mesh_cycle - start < 400)
-          wait_cycles(1);
-        if (!target_idle(target))
-          fail($sformatf("bench: target %0d not idle before its loaded re-send", target));
-        mesh.manual[target] = 1'b1;
-        id = push_request_front(address_for_target(target));
-        wait_accepted(id, first);
-        wait_state(first, STATE_SENT, 200, "loaded send");
-        if (first.tag / 128 == full_bank)
-          fail($sformatf("send on slot %0d of the full bank %0d", first.tag, full_bank));
-        mesh.add_response(first, 1'b1, mesh_cycle + 2);
-        wait_state(first, STATE_RETRIED, 400, "loaded retry");
-        wait_cycles(10);
-        mesh.add_credit(target, mesh_cycle + 1);
-        start = mesh_cycle;
-        while (first.grant_cycle < 0 && mesh_cycle - start < 400)
-          wait_cycles(1);
-        wait_state(first, STATE_SENT, LOADED_RESEND_CYCLES, "granted re-send under load");
-        if (first.state == STATE_SENT)
-          $display("bench: re-send under load %0d cycles after its grant", mesh_cycle - first.grant_cycle);
-        mesh.add_response(first, 1'b0, mesh_cycle + 2);
-        mesh.add_credit(target, mesh_cycle + 3);
-        wait_state(first, STATE_DONE, 400, "loaded accept");
-      end
-      foreach (loaded_targets[i])
-        mesh.manual[loaded_targets[i]] = 1'b0;
       mesh.hold_response_bank[full_bank] = 1'b0;
       mesh.retry_percent = 0;
       wait_drain(40, 30000);
     end
+
+    // A granted re-send under full send load, for two direct and two
+    // hashed targets of limit 1. The waiting lists of targets 48 to 51 are
+    // sent from in every cycle and no other re-send becomes due, so the
+    // traffic condition holds and the re-send keeps its limit.
+    for (int t = 48; t < 52; t++)
+      mesh.hold_credit[t] = 1'b1;
+    for (int n = 0; n < 600; n++)
+      void'(push_request(direct_address(48 + n % 4)));
+    do begin
+      wait_cycles(1);
+      sent = 0;
+      for (int t = 48; t < 52; t++)
+        sent += first_queue[t].size();
+    end while (sent < 360);
+    for (int t = 48; t < 52; t++)
+      mesh.hold_credit[t] = 1'b0;
+    wait_cycles(20);
+    foreach (loaded_targets[i]) begin
+      target = loaded_targets[i];
+      start = mesh_cycle;
+      while (!target_idle(target) && mesh_cycle - start < 400)
+        wait_cycles(1);
+      if (!target_idle(target))
+        fail($sformatf("bench: target %0d not idle before its loaded re-send", target));
+      mesh.manual[target] = 1'b1;
+      id = push_request_front(address_for_target(target));
+      wait_accepted(id, first);
+      wait_state(first, STATE_SENT, 200, "loaded send");
+      mesh.add_response(first, 1'b1, mesh_cycle + 2);
+      wait_state(first, STATE_RETRIED, 400, "loaded retry");
+      timing.probe_resend(first);
+      wait_cycles(10);
+      mesh.add_credit(target, mesh_cycle + 1, 1'b1);
+      start = mesh_cycle;
+      while (first.grant_cycle < 0 && mesh_cycle - start < 400)
+        wait_cycles(1);
+      wait_state(first, STATE_SENT, RESEND_LATENCY_LIMIT + 1, "granted re-send under load");
+      if (first.state == STATE_SENT)
+        $display("bench: re-send under load %0d cycles after its grant", last_resend_cycle - first.grant_cycle);
+      mesh.add_response(first, 1'b0, mesh_cycle + 2);
+      mesh.add_credit(target, mesh_cycle + 3);
+      wait_state(first, STATE_DONE, 400, "loaded accept");
+    end
+    foreach (loaded_targets[i])
+      mesh.manual[loaded_targets[i]] = 1'b0;
+    wait_drain(40, 30000);
   endtask
 
   // RESETS
@@ -2235,6 +2549,8 @@ module biobio_sam_tb;
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("shown_errors=%d", shown_errors))
+      shown_errors = 40;
 
     clk_mesh = 1'b0;
     clk_agent = 1'b0;
@@ -2259,6 +2575,9 @@ module biobio_sam_tb;
     scan_start = 0;
     capture_reads = 1'b0;
     agent_gap_percent = 0;
+    trigger_id = 0;
+    trigger_read = 1'b0;
+    trigger_credit_id = 0;
     fill_percent = 50;
     last_config_accept = -1000;
     mesh_in_reset = 1'b1;
@@ -2273,10 +2592,6 @@ module biobio_sam_tb;
     agent_epoch = 0;
     limbo_locked = 1'b0;
     injections = 0;
-    request_latency_max = 0;
-    resend_latency_max = 0;
-    request_probes = 0;
-    resend_probes = 0;
     ingress_measure = 1'b0;
     ingress_started = 1'b0;
     ingress_cycles = 0;
@@ -2302,6 +2617,7 @@ module biobio_sam_tb;
     random = new(longint'(seed) + 64'(test_name.len()) * 1000);
     reference = new();
     mesh = new(random);
+    timing = new();
     $display("bench: test %s seed %0d clk_mesh %0.3f ns clk_agent %0.3f ns", test_name, seed, mesh_period, agent_period);
 
     // clk_mesh rises at 0.5, 1.5 ... and clk_agent at 0.3, 1.55, 2.8 ... (in
@@ -2340,6 +2656,7 @@ module biobio_sam_tb;
     case (test_name)
       "workload":    test_workload();
       "latency":     test_latency();
+      "bounds":      test_bounds();
       "one_target":  test_one_target();
       "config":      test_config();
       "credits":     test_credits();

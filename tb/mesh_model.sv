@@ -103,6 +103,8 @@ package biobio_sam_mesh_pkg;
     longint     due;
     int         target;
     bit         retry;
+    bit         paced;         // taken ahead of other events due
+    bit         grant;         // the credit of a retried send
     flit_record record;
   endclass
 
@@ -120,12 +122,28 @@ package biobio_sam_mesh_pkg;
     bit           hold_response_bank[2];
     bit           backlog_mode;
     int           held[64];
+    bit           taken_grant;        // the credit that take_credit returned is a grant
     int           retry_percent;
     int           early_grant_percent;
     int           response_delay_min;
     int           response_delay_max;
     int           credit_delay_min;
     int           credit_delay_max;
+
+    // PACED RETRIES
+    // Sends to these targets are retried so that their re-sends become due
+    // exactly pace_cycles apart while any is waiting. A target in pace_grant
+    // has no spare credit, so its grant sets the due cycle. For the others
+    // the retry sets it.
+    bit           pace[64];
+    bit           pace_grant[64];
+    int           pace_again_percent;
+    int           pace_cycles;
+    flit_record   pace_queue[$];
+    longint       pace_ready[$];
+    longint       pace_next;
+    longint       pace_last_due;
+    int           pace_count;
 
     function new(random_source source);
       random = source;
@@ -135,9 +153,14 @@ package biobio_sam_mesh_pkg;
       response_delay_max = 6;
       credit_delay_min = 1;
       credit_delay_max = 8;
+      pace_cycles = 5;
+      pace_again_percent = 0;
       clear();
-      for (int t = 0; t < 64; t++)
+      for (int t = 0; t < 64; t++) begin
         manual[t] = 1'b0;
+        pace[t] = 1'b0;
+        pace_grant[t] = 1'b0;
+      end
     endfunction
 
     function void clear();
@@ -146,6 +169,11 @@ package biobio_sam_mesh_pkg;
       backlog_mode = 1'b0;
       hold_response_bank[0] = 1'b0;
       hold_response_bank[1] = 1'b0;
+      pace_queue.delete();
+      pace_ready.delete();
+      pace_next = 0;
+      pace_last_due = -1;
+      pace_count = 0;
       for (int t = 0; t < 64; t++) begin
         hold_credit[t] = 1'b0;
         allow[t] = 0;
@@ -153,21 +181,24 @@ package biobio_sam_mesh_pkg;
       end
     endfunction
 
-    function void add_response(flit_record record, bit retry, longint due);
+    function void add_response(flit_record record, bit retry, longint due, bit paced = 1'b0);
       mesh_event item;
       item = new();
       item.due = due;
       item.target = record.target;
       item.retry = retry;
+      item.paced = paced;
       item.record = record;
       response_events.push_back(item);
     endfunction
 
-    function void add_credit(int target, longint due);
+    function void add_credit(int target, longint due, bit grant = 1'b0, bit paced = 1'b0);
       mesh_event item;
       item = new();
       item.due = due;
       item.target = target;
+      item.grant = grant;
+      item.paced = paced;
       credit_events.push_back(item);
     endfunction
 
@@ -177,6 +208,11 @@ package biobio_sam_mesh_pkg;
       longint credit_due;
       if (manual[record.target])
         return;
+      if (pace[record.target] && (record.sends == 1 || (random.chance(pace_again_percent) && pace_queue.size() < 6))) begin
+        pace_queue.push_back(record);
+        pace_ready.push_back(now + 2);
+        return;
+      end
       retry = random.chance(retry_percent);
       response_due = now + random.range(response_delay_min, response_delay_max);
       add_response(record, retry, response_due);
@@ -184,17 +220,51 @@ package biobio_sam_mesh_pkg;
         credit_due = now + random.range(1, int'(response_due - now));
       else
         credit_due = response_due + random.range(credit_delay_min, credit_delay_max);
-      add_credit(record.target, credit_due);
+      add_credit(record.target, credit_due, retry);
     endfunction
 
-    // earliest due response whose slot bank is not held
+    // The next paced re-send becomes due pace_cycles after the last one at
+    // the earliest. Its retry and grant are placed a few cycles ahead.
+    function void pace_step(longint now);
+      longint due;
+      int lead;
+      flit_record record;
+      if (pace_queue.size() == 0 || now < pace_next - 6)
+        return;
+      record = pace_queue[0];
+      lead = pace_grant[record.target] ? random.range(0, 3) : 2;
+      due = pace_next;
+      if (due < now + 2 + lead)
+        due = now + 2 + lead;
+      if (due < pace_ready[0] + lead)
+        due = pace_ready[0] + lead;
+      void'(pace_queue.pop_front());
+      void'(pace_ready.pop_front());
+      // the grant with or after the retry for pace_grant targets, else
+      // with or before it
+      if (pace_grant[record.target]) begin
+        add_response(record, 1'b1, due - lead, 1'b1);
+        add_credit(record.target, due, 1'b1, 1'b1);
+      end else begin
+        add_response(record, 1'b1, due, 1'b1);
+        add_credit(record.target, due - random.range(0, lead), 1'b1, 1'b1);
+      end
+      if (pace_last_due >= 0 && due - pace_last_due == pace_cycles)
+        pace_count++;
+      pace_last_due = due;
+      pace_next = due + pace_cycles;
+    endfunction
+
+    // earliest due response whose slot bank is not held, paced ones first
     function mesh_event take_response(longint now);
       int best;
       mesh_event item;
       best = -1;
       for (int i = 0; i < response_events.size(); i++) begin
         if (response_events[i].due <= now && !hold_response_bank[response_events[i].record.tag / 128]) begin
-          if (best < 0 || response_events[i].due < response_events[best].due)
+          if (best < 0 || response_events[i].paced > response_events[best].paced
+              || (response_events[i].paced == response_events[best].paced
+                  && response_events[i].due < response_events[best].due))
             best = i;
         end
       end
@@ -218,7 +288,9 @@ package biobio_sam_mesh_pkg;
             held[credit_events[i].target]++;
             credit_events.delete(i);
             i--;
-          end else if (best < 0 || credit_events[i].due < credit_events[best].due) begin
+          end else if (best < 0 || credit_events[i].paced > credit_events[best].paced
+                       || (credit_events[i].paced == credit_events[best].paced
+                           && credit_events[i].due < credit_events[best].due)) begin
             best = i;
           end
         end
@@ -226,6 +298,7 @@ package biobio_sam_mesh_pkg;
       if (best < 0)
         return -1;
       target = credit_events[best].target;
+      taken_grant = credit_events[best].grant;
       credit_events.delete(best);
       if (hold_credit[target] && allow[target] > 0)
         allow[target]--;
@@ -247,11 +320,14 @@ package biobio_sam_mesh_pkg;
       foreach (response_events[i])
         if (response_events[i].target == target)
           return 1'b1;
+      foreach (pace_queue[i])
+        if (pace_queue[i].target == target)
+          return 1'b1;
       return held[target] != 0;
     endfunction
 
     function bit idle();
-      if (credit_events.size() != 0 || response_events.size() != 0)
+      if (credit_events.size() != 0 || response_events.size() != 0 || pace_queue.size() != 0)
         return 1'b0;
       for (int t = 0; t < 64; t++)
         if (held[t] != 0)
