@@ -8,6 +8,7 @@ import sys
 TARGET_UTILIZATION = 45.0
 PLACED_UTILIZATION = (42.0, 50.0)
 GRID = 2.16
+OUTLINE = (298.08, 149.04)  # frozen at the RTL freeze, 69 steps of GRID high
 CHANNEL = 20.0
 HALO = 2.0
 ROW_GAP = GRID  # between the two SRAM rows of a group, for pin access at their meeting corners
@@ -276,7 +277,9 @@ def main():
         misses.append(f"die {um(width)} x {um(height)} um is not 2:1")
     if not (on_grid(width, GRID, dbu) and on_grid(height, GRID, dbu)):
         misses.append(f"die {um(width)} x {um(height)} um is off the {GRID} um grid")
-    report.check("outline", misses, f"{um(width):.2f} x {um(height):.2f} um, 2:1 on the {GRID} um grid")
+    if (round(width), round(height)) != (round(OUTLINE[0] * dbu), round(OUTLINE[1] * dbu)):
+        misses.append(f"die {um(width)} x {um(height)} um is not the frozen {OUTLINE[0]} x {OUTLINE[1]} um")
+    report.check("outline", misses, f"{um(width):.2f} x {um(height):.2f} um, 2:1 on the {GRID} um grid, the frozen outline")
 
     # UTILIZATION
     rows = design["rows"]
@@ -293,13 +296,9 @@ def main():
         misses.append(f"utilization {utilization:.1f}% outside {PLACED_UTILIZATION[0]}..{PLACED_UTILIZATION[1]}%")
     unplaced = [name for name, c in components.items() if c["status"] not in ("PLACED", "FIXED", "COVER")]
     misses += [f"{name} is not placed" for name in unplaced]
-    floorplan = open(f"{args.flow}/floorplan.tcl").read()
-    setting = re.search(r"^set utilization (\S+)$", floorplan, re.M)
-    if not setting or abs(100 * float(setting.group(1)) - TARGET_UTILIZATION) > 1e-6:
-        misses.append(f"floorplan.tcl sizes the core for {setting.group(1) if setting else 'nothing'}, "
-                      f"not {TARGET_UTILIZATION / 100}")
     report.check("utilization", misses,
-                 f"{utilization:.1f}% of {core_area:.0f} um2 (cells, taps and SRAMs), sized for {TARGET_UTILIZATION}%")
+                 f"{utilization:.1f}% of {core_area:.0f} um2 (cells, taps and SRAMs), in the frozen outline "
+                 f"sized for {TARGET_UTILIZATION}% at the RTL freeze")
 
     # MACROS
     srams = {name: c for name, c in components.items() if c["master"] == SRAM}

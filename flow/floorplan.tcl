@@ -31,13 +31,12 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # 2.16 um is the common multiple of the 0.27 um row and the 0.048 um M4 pitch,
 # so die, core and macro edges on it keep rows and SRAM pins on their grids.
+# The outline is frozen at the 69 steps that 45% utilization gave the
+# netlist of the RTL freeze. A later netlist keeps it, so the utilization
+# printed below rises with the netlist instead of the die.
 set grid 2.16
-set utilization 0.45
 set margin $grid
-set steps 1
-while {(2 * $steps * $grid - 2 * $margin) * ($steps * $grid - 2 * $margin) * $utilization < $cell_area + $macro_area} {
-  incr steps
-}
+set steps 69
 set die_height [expr {$steps * $grid}]
 set die_width [expr {2 * $die_height}]
 set core_x0 $margin
