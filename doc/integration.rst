@@ -154,24 +154,27 @@ Clocks
      - Insertion FF
    * - clk_mesh
      - 1.000 ns, 10 ns
-     - 19,821 registers and 12 SRAMs
+     - 21,427 registers and 12 SRAMs
      - north, M7
-     - 264.6 ps (254.9 to 274.5)
-     - 195.0 ps (183.9 to 203.1)
-     - 157.0 ps (143.5 to 165.0)
+     - 281.1 ps
+     - 207.5 ps
+     - 166.4 ps
    * - clk_agent
      - 1.250 ns, 10 ns
      - 1,045 registers
      - south, M7
-     - 181.1 ps (179.2 to 185.4)
-     - 135.6 ps (133.8 to 138.7)
-     - 109.9 ps (108.2 to 111.8)
+     - 203.6 ps
+     - 149.8 ps
+     - 119.7 ps
 
 Insertion delay is the mean clock arrival at the registers from the clock
-pin, with the range in parentheses, from the second whole sign-off's
-extracted timing. The flow stage report gives nearly the same over the
-scan flops alone: clk_mesh 265.6 ps at SS and 156.6 ps at FF, clk_agent
-181.7 ps and 109.7 ps.
+pin, from the clock-arrival check (``make check-clocks``) on the re-closed
+layout of commit 03971f3, with extracted parasitics, one corner a session.
+Every port register lies within 12.0 ps of its clock's mean. The flow's
+stage report gives the spread over the scan flops: clk_mesh 273.8 to
+293.1 ps at SS, clk_agent 198.5 to 206.0 ps. The second whole sign-off's
+figures on the previous layout were 264.6, 195.0 and 157.0 ps for
+clk_mesh and 181.1, 135.6 and 109.9 ps for clk_agent.
 
 - The clocks are asynchronous to each other. Every crossing between them
   is inside the block (Gray pointers, FIFO words and reset indicators
@@ -351,17 +354,18 @@ test program must read.
      - clk_agent
      - 1,043
      - inverted
-   * - 1 to 7, 9 to 14
+   * - 1 to 4, 6 to 9, 11 to 14
      - clk_mesh
-     - 1,321
-     - inverted
-   * - 8 and 15
-     - clk_mesh
-     - 1,322
+     - 1,428
      - not inverted
+   * - 5, 10 and 15
+     - clk_mesh
+     - 1,429
+     - inverted
 
 Lengths and inversion are from the scan shift run of the own checks on
-the routed netlist, which shifted 20,860 flops through all 16 chains.
+the routed netlist of the layout of commit 03971f3, which shifted 22,466
+flops through all 16 chains.
 No chain mixes clocks, so there are no lockup latches, and no chain ends
 on a synchronizer's first stage.
 
@@ -508,17 +512,19 @@ Open items
   clocks checks) within its time-out, and it wrote no record of its
   figures. signoff/pending lists each with its stand-in.
 - The port budgets assume that the port registers are clocked near their
-  clock's mean arrival. ``make check-clocks`` judges this since the
-  second whole sign-off, and no run record holds its result yet.
-- The credit control's RTL has changed since the layout quoted here
-  (commit d555abf), and so has the clock tree of the SRAMs (commit
-  e759857). Clock insertion, port slack, scan chain lengths, power and IR
-  drop will be measured again on the next layout. The outline, pin map, grid and feed points are fixed by
-  the frozen outline and are not expected to move.
-- How the 3% is split between the block and the chip must be agreed and
-  written into the specification. Its section IR drop and feed-point pitch
-  still counts the block's 3% from the feed points alone and leaves the
-  chip's drop out.
+  clock's mean arrival. ``make check-clocks`` judges this, and on the
+  layout of commit 03971f3 every port register lies within 12.0 ps of its
+  clock's mean (runs record Latency bounds under load).
+- The credit control's RTL changed after the layout that the second whole
+  sign-off judged (commit d555abf), and so did the SRAMs' clock buffers
+  (commit 2cee90f). Clock insertion and scan chains above are from the
+  re-closed layout. Port slack, power and IR drop are still those of the
+  second whole sign-off, until a whole sign-off of the re-closed layout.
+  The outline, pin map, grid and feed points are fixed by the frozen
+  outline and did not move.
+- The specification gives the block 1.5% of the 3% and the chip's grid the
+  other 1.5% (section IR drop and feed-point pitch). The chip team must
+  confirm that split for its own grid.
 - No IR figure rests on a measured SRAM power. Sign-off's run counts
   4.83 mW per SRAM, the project's analysis 2.0 mW.
 - No chip has yet placed the abstract, routed to it or timed with the

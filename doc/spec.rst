@@ -827,8 +827,9 @@ them in after the floorplan.
 - The die is 2n by n grid steps, with a core margin of one grid step
   (2.16 um) on every side, so the core edges and the macros flush with
   the north core edge stay on the grid.
-- The floorplan takes the smallest n for which (cells + macros) / core is
-  at most 45%.
+- Up to the RTL freeze the floorplan took the smallest n for which
+  (cells + macros) / core is at most 45%. Since the freeze it keeps n = 69
+  (section RTL freeze), whatever the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -874,8 +875,10 @@ The latency faults under load (design review, section Latency under load)
 were such reasons. The change that answers them (commit d555abf) adds the
 credited and dequeue queues and the longer response queue, and synthesis
 gives 94,044 cells and 22,472 registers (17,625 um2) against 90,522 and
-20,866 for the frozen RTL. The outline stays at 298.08 x 149.04 um, and the
-placed utilization rises by about a point.
+20,866 for the frozen RTL. The outline stays at 298.08 x 149.04 um, which
+the floorplan script now sets instead of sizing the die from the netlist
+(the larger netlist would have taken n = 70), and the placed utilization
+rises accordingly.
 
 SRAM channels
 -------------

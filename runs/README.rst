@@ -23,12 +23,22 @@ density 0.55              variant   global route     +19.8     0         +10.0  
 0.50, channel blockages   variant   global route     +14.7     0         +10.0  18        n/a   298.08 x 149.04
 0.55, M4-M7 margin 0.15   2957026   hold ECO         +36.0     0         +9.3   2         0     298.08 x 149.04
 second whole sign-off     2957026   sign-off         +55.2     0         +8.8   2         0     298.08 x 149.04
+M6 margin 0.10, layout A  variant   global route     +18.7     0         +10.0  0         n/a   298.08 x 149.04
+synthesis, latency change d555abf   synthesis        n/a       n/a       n/a    n/a       n/a   17,625 of cells
+placement, latency change d555abf   detail placement +45.7     0         n/a    n/a       n/a   302.40 x 151.20 *
+GR incremental after fix  6b14fe8   hold ECO         +30.2     0         +5.4   12        0     302.40 x 151.20 *
+GR routed again           1f0d748   hold ECO         +28.5     0         +6.6   0         0     302.40 x 151.20 *
+SRAM clock buffers        2cee90f   hold ECO         +27.1     0         +9.9   0         0     302.40 x 151.20 *
+placement, frozen outline 03971f3   detail placement +57.0     0         n/a    n/a       n/a   298.08 x 149.04
+frozen outline            03971f3   hold ECO         +26.0     0         +5.3   0         0     298.08 x 149.04
 ========================= ========= ================ ========= ========= ====== ========= ===== ===================
 
 From the first route on, WNS and hold are those of the last stage reached: sign-off's extracted timing
-for the sign-off run (hold at FF), the flow's own timing otherwise. Overflow counts global-route gcell
+for the sign-off runs (hold at FF), the flow's own timing otherwise (hold at FF). Overflow counts global-route gcell
 edges over capacity. DRC is the router's count; the marked run failed sign-off's DRC on a misplaced
-GDS (first-signoff.rst).
+GDS (first-signoff.rst). The runs with a marked area placed the larger netlist of d555abf in a die
+that the floorplan still sized from the netlist, one grid step larger than the frozen outline and
+over the locked die-area goal (runs/latency-under-load.rst).
 
 Records:
 
@@ -42,8 +52,17 @@ Records:
 - routing-closure.rst: the placement and routing-margin variants against global-route overflow, and
   the hold ECO on the routed database. The variant rows each change the 2850e33 flow as that record
   says; their WNS and hold are at global route.
+- global-route-overflow.rst: the cause of the last edges over capacity (M6 across the SRAM groups and
+  the router's rounding of its margin), the M6 margin of 0.10, and the global route redone after the
+  stage's repairs. Its layout A row changes the 2957026 flow.
+- latency-under-load.rst: the RTL change for the latency limits under load, the bench cases before and
+  after, and the layout re-closed at the frozen outline, with the SRAM clock buffers and the
+  clock-arrival check.
+- views.rst: the hand-off views and their read-back against the block's own timing.
+- power-grid.rst: the power-track shares and static IR drop per rail, with the IR maps.
+- partial-signoff.rst: the sign-off checks run on the re-closed layout, short of a whole run.
 
-routed.png and congestion.png are drawn the same way from the route of commit 2957026
+routed.png and congestion.png are drawn the same way from the route of commit 2cee90f
 (``make routed-picture``).
 layout.png is generated: ``make place picture`` draws build/flow/5_detail_place.png, which is reduced
 to 900 pixels wide and 32 colours for this folder.

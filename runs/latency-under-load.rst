@@ -49,55 +49,64 @@ work: the M6 margin of 0.10 (runs/global-route-overflow.rst), the global route r
 stage's repairs, and one clock buffer for each SRAM. Flow figures are the flow's own (SS setup, FF
 hold), placement parasitics before the tree and extracted parasitics after routing.
 
+The first routes of d555abf (commits 6b14fe8 to 2cee90f) were made in a die one grid step larger,
+302.40 x 151.20 um, because the floorplan script still sized the die from the netlist at 45%. That
+broke the locked die-area goal of 44,426 um2. Commit 03971f3 fixes the outline at the frozen 69
+steps and makes the floorplan check fail any other outline; it failed on the larger die. All figures
+below, and every later one, are from the frozen outline.
+
 ============================ ============= =================
 Stage                        frozen RTL    d555abf, flow of
-                             (2957026)     commit 2cee90f
+                             (2957026)     commit 03971f3
 ============================ ============= =================
 synthesized cells            90,522        94,044
 registers                    20,866        22,472
-placed WNS clk_mesh          +54.7 ps      +45.7 ps
-placed WNS clk_agent         +365.3 ps     +346.4 ps
-placed utilization           46.0%         46.5%
-GR setup / FF hold           +18.2 / +10.0 +14.2 / +9.2
+placed WNS clk_mesh          +54.7 ps      +57.0 ps
+placed WNS clk_agent         +365.3 ps     +361.0 ps
+placed utilization           46.0%         47.6%
+GR setup / FF hold           +18.2 / +10.0 +15.9 / +8.7
 GR edges over capacity       2             0
 DR violations                0             0
-DR FF hold                   +3.5 ps       +3.1 ps
-ECO hold buffers             1,664         1,342
-final SS setup               +36.0 ps      +27.1 ps
-final SS / FF hold           +21.1 / +9.3  +24.2 / +9.9 ps
-routed cells                 104,648       107,278
-cell area                    20,331 um2    21,039 um2
-SLVT share                   8.6%          5.4%
+DR FF hold                   +3.5 ps       +5.3 ps
+ECO hold buffers             1,664         0 (hold above the 5 ps margin)
+final SS setup               +36.0 ps      +26.0 ps
+final SS / FF hold           +21.1 / +9.3  +15.5 / +5.3 ps
+routed cells                 104,648       105,893
+cell area                    20,331 um2    20,900 um2
+SLVT share                   8.6%          6.2%
 ============================ ============= =================
 
-Clock insertion after the ECO, mean over the scan flops with the spread: clk_mesh 252.4 ps (18.9 ps)
-at SS and 156.7 ps at FF, clk_agent 161.1 ps (6.5 ps) at SS and 96.4 ps at FF.
+Clock insertion, mean over the scan flops with the spread: clk_mesh 281.1 ps (19.4 ps) at SS and
+166.4 ps at FF, clk_agent 203.6 ps (7.4 ps) at SS and 119.7 ps at FF. Global route's tightest area
+is at the high retry SRAMs' pin edge, 123% of what detailed routing fills with ease.
 
 The SRAM clock pins
 -------------------
 
 The new clock-arrival check (flow/check_clock_arrival.tcl, ``make check-clocks``) failed on the
 frozen layout: each SRAM group's four clock pins (100 fF) hung on one BUFx8, which gave them 104 to
-107 ps of slew at TT against 60 ps. A BUFx24 for the group gave 66.8 ps (commit e759857). Since commit
-2cee90f each SRAM has its own BUFx12f beside its pin, fed by the group's tap, and the worst clock-pin
-slew at TT is 42.4 ps, on a register. On the layout of 2cee90f the check passes in both modes at SS,
-TT and FF:
+107 ps of slew at TT against 60 ps. A BUFx24 for the group gave 66.8 ps (commit e759857, on the larger
+die). Since commit 2cee90f each SRAM has its own BUFx12f beside its pin, fed by the group's tap. On
+the layout of commit 03971f3 the worst clock-pin slew at TT is 43.9 ps, on a register, and the check
+passes in both modes at SS, TT and FF:
 
 ====== ====== =========== ============ ============================ ========
 Mode   Corner Clock       Mean (ps)    Worst port register (ps)     Limit
 ====== ====== =========== ============ ============================ ========
-func   SS     clk_mesh    252.4        -6.5                         50
-func   TT     clk_mesh    190.6        +4.6                         50
-func   FF     clk_mesh    156.7        +5.5                         50
-shift  SS     clk_mesh    252.4        -10.1                        500
-shift  TT     clk_mesh    190.6        +6.7                         500
-shift  FF     clk_mesh    156.7        -6.6                         500
+func   SS     clk_mesh    281.1        +8.4                         50
+func   TT     clk_mesh    207.5        +6.6                         50
+func   FF     clk_mesh    166.4        -5.9                         50
+func   SS     clk_agent   203.6        -5.1                         62.5
+func   TT     clk_agent   149.8        -4.9                         62.5
+func   FF     clk_agent   119.7        -5.4                         62.5
+shift  SS     clk_mesh    281.1        +12.0                        500
+shift  TT     clk_mesh    207.5        +7.6                         500
+shift  FF     clk_mesh    166.4        +7.0                         500
 ====== ====== =========== ============ ============================ ========
 
-clk_agent's port registers lie within 4.1 ps of its mean at every corner (limit 62.5 ps in func).
-The check was seen to fail on a copy of the SDC with 400 ps of latency on one port register's clock
-pin (+134.4 ps against 50 ps), on a missing SPEF, on a missing corner library and on an SDC without
-clocks.
+In shift mode clk_agent's port registers lie within 5.5 ps of its mean. The check was seen to fail on
+a copy of the SDC with 400 ps of latency on one port register's clock pin (+134.4 ps against 50 ps),
+on a missing SPEF, on a missing corner library and on an SDC without clocks.
 
 Not done
 --------

@@ -103,14 +103,14 @@ Failing cases
 The re-closed layout
 --------------------
 
-``make views`` on the layout of commit 2cee90f (RTL d555abf, runs/latency-under-load.rst) read back
-within the same tolerance at every corner, with no failing row:
+``make views`` on the layout of commit 03971f3 (RTL d555abf at the frozen outline,
+runs/latency-under-load.rst) read back within the same tolerance at every corner, with no failing row:
 
 ====== ================================= ============
 Corner Worst difference (ps)             Port group
 ====== ================================= ============
-SS     -0.66                             msh_out_tag, setup
-TT     -0.56                             msh_out_flit, setup
+SS     -0.57                             msh_out_flit, setup
+TT     -0.63                             msh_out_flit, setup
 FF     -0.36                             fill_out_data, setup
 ====== ================================= ============
 
