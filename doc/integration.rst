@@ -429,6 +429,10 @@ drop from the feed points to its cells, so the two share the 3%.
      - 76.4 mW workload power at SS, SRAMs 4.83 mW each
      - 6.90 mV (1.09%)
      - 6.43 mV (1.02%)
+   * - sign-off by groups, layout of commit 03971f3
+     - 76.2 mW workload power at SS
+     - 6.90 mV (1.10%)
+     - 6.43 mV (1.02%)
    * - own checks, grid stage
      - SRAMs alone, 2.0 mW each
      - 2.89 mV (0.46%)

@@ -31,6 +31,7 @@ GR routed again           1f0d748   hold ECO         +28.5     0         +6.6   
 SRAM clock buffers        2cee90f   hold ECO         +27.1     0         +9.9   0         0     302.40 x 151.20 *
 placement, frozen outline 03971f3   detail placement +57.0     0         n/a    n/a       n/a   298.08 x 149.04
 frozen outline            03971f3   hold ECO         +26.0     0         +5.3   0         0     298.08 x 149.04
+sign-off by groups        03971f3   sign-off         +50.0     0         +5.6   0         0     298.08 x 149.04
 ========================= ========= ================ ========= ========= ====== ========= ===== ===================
 
 From the first route on, WNS and hold are those of the last stage reached: sign-off's extracted timing

@@ -147,6 +147,12 @@ Results
      - 6.43 mV, 1.02%
      - VDD at request bank 0's low SRAM (10.52, 136.08), VSS at request
        bank 2's high SRAM (287.00, 135.70)
+   * - sign-off's ir check, by groups on the layout of commit 03971f3
+       (runs/partial-signoff.rst)
+     - 76.2 mW workload power
+     - 6.90 mV, 1.10%
+     - 6.43 mV, 1.02%
+     - not read for this run
    * - project, grid stage of the same build (``make signoff``)
      - SRAMs alone, 2.0 mW each (24 mW)
      - 2.89 mV, 0.46%
@@ -175,10 +181,15 @@ The limit is 18.9 mV (3%) per rail.
   per rail at a hot-spot density of 7 uA/um2. Sign-off's figure lies above
   it mainly because each SRAM draws 2.4 times the assumed power there.
 
-The block thus uses at most 1.09% of the specification's 3% on VDD and
-1.02% on VSS, on the most pessimistic of these analyses. In the chip the
-drop of the chip's own grid down to the feed points adds to this, so the
-block leaves 1.91% (12.0 mV) on VDD and 1.98% (12.5 mV) on VSS to the chip.
+The block thus uses at most 1.10% of the specification's 3% on VDD and
+1.02% on VSS, on the most pessimistic of these analyses, within the 1.5%
+that the specification now gives the block. In the chip the drop of the
+chip's own grid down to the feed points adds to this, and the chip may use
+up to 1.90% (12.0 mV) on VDD and 1.98% (12.5 mV) on VSS before the sum
+reaches 3%. The other rows of the table are from the second whole
+sign-off's layout (frozen RTL), as the section above says; the grid stage
+of the re-closed layout gives the same 0.46% and 0.41% with the SRAMs
+alone (flow/check_power.py on commit 03971f3).
 
 Pictures
 --------
