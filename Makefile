@@ -4,6 +4,9 @@ SHELL := /bin/bash
 BUILD := build
 SIGNOFF_CONFIG := signoff/biobio_sam.toml
 SIGNOFF_CORES := 8
+# Extra arguments of the whole sign-off in 'make signoff', such as
+# SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -69,7 +72,7 @@ check-power-sources: $(PDN_DB)
 # Rebuilds the layout from the checkout, runs the whole sign-off and the project's own checks
 signoff: check-power-sources $(FINAL_GDS) $(ROUTED_PICTURE) $(CONGESTION_PICTURE)
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/biobio_sam || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/biobio_sam || failed=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_RESULTS)/final.v || failed=1; \
 	$(MAKE) --no-print-directory reset-x || failed=1; \
 	$(MAKE) --no-print-directory check-clocks || failed=1; \
