@@ -11,11 +11,10 @@ give what the chip needs to place, connect, clock, reset, test and feed
 the block. Its function, ports and registers are in the Biobio-SAM
 specification and the Biobio-SAM interface document.
 
-The design is not signed off yet (section Open items). Every figure
-below comes from the layout of the frozen RTL and names the run that made
-it. The credit control's RTL has since changed to meet the latency limits
-under load (commit d555abf), and no layout of it has been made yet, so the
-figures will be measured again on the next one.
+Release 1.0 is not signed off (section Open items): sign-off's timing
+audit cannot end within its time-out, and four of its checks stand open
+with a stand-in each. Every figure below comes from the layout of release
+1.0 and names the run that made it.
 
 Runs quoted
 ===========
@@ -26,18 +25,17 @@ Runs quoted
 
    * - Run
      - What it is
-   * - second whole sign-off
-     - ``signoff run`` in both modes on the layout of the frozen RTL
-       (6291815) and the flow of commit 2957026, recorded at commit
-       ab5f0e6 (run record Second whole sign-off, on the closed route).
-       Timing, clock insertion and port slack are read from its
-       extracted timing at SS, TT and FF.
+   * - release run
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+       commit 8ef3a58, which rebuilt the layout of commit 03971f3 (RTL
+       d555abf) unchanged and ran the whole sign-off in both modes (run
+       record Release 1.0). Timing, port slack, power and IR drop are read
+       from its extracted timing at SS, TT and FF.
    * - routed DEF
      - the DEF of that same layout, from which the pin map, the straps and
        the track counts below are read
    * - flow stage report
-     - the clock report of the flow's last stage on that layout (flow of
-       commit 2957026)
+     - the clock report of the flow's last stage on that layout
    * - own checks
      - the project's own checks on the same build, run by ``make signoff``:
        scan shift through every chain on the routed netlist, the power-track
@@ -172,9 +170,7 @@ pin, from the clock-arrival check (``make check-clocks``) on the re-closed
 layout of commit 03971f3, with extracted parasitics, one corner a session.
 Every port register lies within 12.0 ps of its clock's mean. The flow's
 stage report gives the spread over the scan flops: clk_mesh 273.8 to
-293.1 ps at SS, clk_agent 198.5 to 206.0 ps. The second whole sign-off's
-figures on the previous layout were 264.6, 195.0 and 157.0 ps for
-clk_mesh and 181.1, 135.6 and 109.9 ps for clk_agent.
+293.1 ps at SS, clk_agent 198.5 to 206.0 ps.
 
 - The clocks are asynchronous to each other. Every crossing between them
   is inside the block (Gray pointers, FIFO words and reset indicators
@@ -261,8 +257,9 @@ The budgets are counted from the mean clock arrival at the block's
 registers (the insertion delays above), not from the clock pin. Outside
 is the share of the chip and the neighbour, inside what is left to the
 block after the 30 ps of setup uncertainty. The minimum outside delay is
-0 on every port. Slack is the worst of the interface in the second whole
-sign-off, setup at SS and hold at FF, each with 5% OCV.
+0 on every port. Slack is the worst of the interface in the release run,
+functional mode, setup at SS and hold at FF, each with 5% OCV, as
+flow/port_slack.py reads it from sign-off's timing dumps.
 
 .. list-table::
    :header-rows: 1
@@ -280,57 +277,57 @@ sign-off, setup at SS and hold at FF, each with 5% OCV.
      - clk_agent
      - 560 ps
      - 660 ps
-     - +337.9 ps
-     - +16.3 ps
+     - +370.7 ps
+     - +6.4 ps
    * - agent ready
      - agt_req_ready
      - clk_agent
      - 560 ps
      - 660 ps
-     - +381.1 ps
-     - +97.9 ps
+     - +398.6 ps
+     - +90.4 ps
    * - credit and retry return
      - msh_crd_*, msh_rsp_*
      - clk_mesh
      - 500 ps
      - 470 ps
-     - +163.8 ps
-     - +28.7 ps
+     - +200.7 ps
+     - +14.5 ps
    * - mesh egress
      - msh_out_*
      - clk_mesh
      - 400 ps
      - 570 ps
-     - +282.4 ps
-     - +49.6 ps
+     - +294.8 ps
+     - +53.0 ps
    * - fill bus in
      - fill_in_*
      - clk_mesh
      - 550 ps
      - 420 ps
-     - +153.3 ps
-     - +19.0 ps
+     - +76.7 ps
+     - +11.5 ps
    * - fill bus out
      - fill_out_*
      - clk_mesh
      - 500 ps
      - 470 ps
-     - +136.4 ps
-     - +97.2 ps
+     - +105.7 ps
+     - +55.4 ps
 
 - Between two abutted tiles the fill bus runs from one tile's stage B
   flops to its west neighbour's stage A flops, and the 500 ps that fill
   out leaves outside covers the 420 ps inside fill in plus 80 ps of wire.
   From the two worst slacks, the path between the tiles' flops takes
-  333.6 + 266.7 = 600.3 ps of the 970 ps that the period leaves after the
-  uncertainty. It therefore has about 370 ps of setup margin at SS, and
-  about 124 ps of hold margin at FF (the 105.2 ps of the shortest path out,
-  the 27.0 ps by which the shortest path in exceeds the flop's hold time,
+  364.3 + 343.3 = 707.6 ps of the 970 ps that the period leaves after the
+  uncertainty. It therefore has about 262 ps of setup margin at SS, and
+  about 75 ps of hold margin at FF (the 63.4 ps of the shortest path out,
+  the 19.5 ps by which the shortest path in exceeds the flop's hold time,
   less the 8 ps hold uncertainty), for clock skew between two
   neighbouring tiles. Both are lower bounds, because the worst bits
   differ on the two edges.
 - The reset pins are bounded to 1.0 ns into their synchronizers, with no
-  hold check. Recovery slack at SS was +860.5 ps.
+  hold check. Recovery slack at SS was +847.5 ps.
 - In shift mode every data port, scan_en included, gets half of the
   10 ns period outside the block.
 
@@ -373,11 +370,12 @@ on a synchronizer's first stage.
   scan_en at 1. The scan shift run held both resets released.
 - scan_en reaches every scan flop and every clock gate's SE pin through
   its own buffer tree from its south pin. In shift mode it is timed as an
-  input on both clocks with 5.0 ns outside, and the second whole sign-off
-  gave +4.17 ns of setup slack at SS and +0.098 ns of hold slack at FF.
+  input on both clocks with 5.0 ns outside, and the release run gave
+  +4.23 ns of setup slack at SS and +0.095 ns of hold slack at FF.
 - scan_in and scan_out are timed in shift mode against their chain's clock
-  with 5.0 ns outside. Worst setup slack at SS was +4.71 ns on scan_in and
-  +4.77 ns on scan_out.
+  with 5.0 ns outside. Worst setup slack at SS was +4.72 ns on scan_in and
+  +4.76 ns on scan_out, and worst hold slack at FF +5.6 ps on scan_in, the
+  block's worst hold (release run).
 - In functional mode scan_en is 0 by case analysis, and only the functional
   and shift modes are signed off. A capture at the functional rate is not
   a signed-off mode.
@@ -425,12 +423,8 @@ drop from the feed points to its cells, so the two share the 3%.
      - Load
      - VDD
      - VSS
-   * - second whole sign-off
-     - 76.4 mW workload power at SS, SRAMs 4.83 mW each
-     - 6.90 mV (1.09%)
-     - 6.43 mV (1.02%)
-   * - sign-off by groups, layout of commit 03971f3
-     - 76.2 mW workload power at SS
+   * - release run
+     - 76.2 mW workload power at SS, SRAMs 4.83 mW each
      - 6.90 mV (1.10%)
      - 6.43 mV (1.02%)
    * - own checks, grid stage
@@ -438,22 +432,22 @@ drop from the feed points to its cells, so the two share the 3%.
      - 2.89 mV (0.46%)
      - 2.60 mV (0.41%)
    * - routed IR
-     - 89.5 mW, SRAMs 2.0 mW each, cells at default activity
-     - 5.10 mV (0.81%)
-     - 4.85 mV (0.77%)
+     - 92.0 mW, SRAMs 2.0 mW each, cells at default activity
+     - 4.72 mV (0.75%)
+     - 4.42 mV (0.70%)
 
 The specification gives the block at most 1.5% (9.45 mV) per rail and the
 chip's grid the other 1.5%. On the most pessimistic figure the block uses
-1.09% on VDD and 1.02% on VSS, within its share, and the chip may use up to
-1.91% (12.0 mV) on VDD and 1.98% (12.5 mV) on VSS before the sum reaches
+1.10% on VDD and 1.02% on VSS, within its share, and the chip may use up to
+1.90% (12.0 mV) on VDD and 1.98% (12.5 mV) on VSS before the sum reaches
 3%. Sign-off's worst nodes are SRAMs on the north edge. In the
-routed IR run they are cells in the densest logic, south of the retry
-group.
+routed IR run they are cells in the dense logic south-east of the block's
+middle.
 
 Every figure is an estimate, because the SRAM power is the specification's
 assumption of 2.0 mW a macro (more in sign-off's run) on a typical-only
-model. Of sign-off's 76.4 mW on the workload run at SS, the cells drew
-18.5 mW and the SRAMs 58.0 mW.
+model. Of sign-off's 76.2 mW on the workload run at SS, the cells drew
+18.2 mW and the SRAMs 58.0 mW.
 
 Hand-off views
 ==============
@@ -511,21 +505,18 @@ builds from the installed kit (document Seven-metal stack).
 Open items
 ==========
 
-- The design is not signed off. The second whole sign-off could not
-  finish sign-off's timing audit (its sdc, constrained, exceptions and
-  clocks checks) within its time-out, and it wrote no record of its
-  figures. signoff/pending lists each with its stand-in.
+- Release 1.0 is not signed off. In the release run sign-off's timing
+  audit (its sdc, constrained, exceptions and clocks checks) could not
+  end within its time-out, which signoff/pending lists as a limit of the
+  command, each row with its stand-in (run record Release 1.0).
 - The port budgets assume that the port registers are clocked near their
-  clock's mean arrival. ``make check-clocks`` judges this, and on the
-  layout of commit 03971f3 every port register lies within 12.0 ps of its
-  clock's mean (runs record Latency bounds under load).
-- The credit control's RTL changed after the layout that the second whole
-  sign-off judged (commit d555abf), and so did the SRAMs' clock buffers
-  (commit 2cee90f). Clock insertion and scan chains above are from the
-  re-closed layout. Port slack, power and IR drop are still those of the
-  second whole sign-off, until a whole sign-off of the re-closed layout.
-  The outline, pin map, grid and feed points are fixed by the frozen
-  outline and did not move.
+  clock's mean arrival. ``make check-clocks`` judges this, and in the
+  release run every port register lies within 12.0 ps of its clock's
+  mean.
+- The block's worst hold is +5.6 ps at FF, from scan_in[0] into the first
+  flop of chain 0, and the agent ingress has +6.4 ps. Flat timing of a
+  chip can read hold inside a block a few picoseconds worse than the
+  block alone, so the chip should time these ports flat before tape-out.
 - The specification gives the block 1.5% of the 3% and the chip's grid the
   other 1.5% (section IR drop and feed-point pitch). The chip team must
   confirm that split for its own grid.

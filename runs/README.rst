@@ -32,6 +32,7 @@ SRAM clock buffers        2cee90f   hold ECO         +27.1     0         +9.9   
 placement, frozen outline 03971f3   detail placement +57.0     0         n/a    n/a       n/a   298.08 x 149.04
 frozen outline            03971f3   hold ECO         +26.0     0         +5.3   0         0     298.08 x 149.04
 sign-off by groups        03971f3   sign-off         +50.0     0         +5.6   0         0     298.08 x 149.04
+release run, --record     8ef3a58   sign-off         +50.0     0         +5.6   0         0     298.08 x 149.04
 ========================= ========= ================ ========= ========= ====== ========= ===== ===================
 
 From the first route on, WNS and hold are those of the last stage reached: sign-off's extracted timing
@@ -62,8 +63,13 @@ Records:
 - views.rst: the hand-off views and their read-back against the block's own timing.
 - power-grid.rst: the power-track shares and static IR drop per rail, with the IR maps.
 - partial-signoff.rst: the sign-off checks run on the re-closed layout, short of a whole run.
+- release-1.0.rst: the release run, the whole sign-off with ``--record`` from a clean checkout that
+  rebuilt the layout of commit 03971f3 unchanged, its verdict, pending rows, timing, the timing
+  audit's reach, the DRC of two more seeds and the project's own checks. signoff.csv holds the
+  figures that the run recorded (written by ``signoff run --record``).
 
-routed.png and congestion.png are drawn the same way from the route of commit 2cee90f
-(``make routed-picture``).
+routed.png and congestion.png are drawn the same way from the route of commit 03971f3
+(``make routed-picture``), which the release run rebuilt unchanged. ir-vdd.png and ir-vss.png are
+drawn by flow/ir_picture.py from the release run's IR voltage files (power-grid.rst).
 layout.png is generated: ``make place picture`` draws build/flow/5_detail_place.png, which is reduced
 to 900 pixels wide and 32 colours for this folder.

@@ -111,7 +111,8 @@ on a missing SPEF, on a missing corner library and on an SDC without clocks.
 Not done
 --------
 
-- The whole sign-off with ``--record`` has not been run on this layout. What was run on it is in the
-  README's table with its run.
+- The whole sign-off with ``--record`` was not run on this layout while this record was written. It
+  was run later as the release run, from a clean checkout that rebuilt this layout unchanged
+  (release-1.0.rst).
 - The synthesized size grew by 3,500 cells, most of them the two new queues' 1,072 flit flops and the
   longer response queue.

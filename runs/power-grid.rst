@@ -4,9 +4,10 @@ Power-track share and IR drop per rail
 This is the report of the routed block's power grid: the share of M6 and
 M7 tracks that the straps take, and the static IR drop on VDD and VSS,
 each against the specification's limit. The figures come from the layout
-that the second whole sign-off judged (frozen RTL 6291815, flow of commit
-2957026, recorded at commit ab5f0e6), from sign-off's own checks and from
-the project's analysis. How the project's analysis came to its present
+of release 1.0 (RTL d555abf, flow of commit 03971f3), which the release
+run rebuilt from a clean checkout of commit 8ef3a58 (run record Release
+1.0), from sign-off's own checks in that run and from the project's
+analysis. How the project's analysis came to its present
 set-up is in the run record Power grid and IR drop on the floorplan.
 
 Every IR figure is an estimate. The SRAM has a typical-only model, and its
@@ -54,10 +55,13 @@ A track counts as taken when a least-width wire on it would break the
 wide-wire spacing to a strap, that is when its centre lies within
 w / 2 + 0.072 + 0.016 um of a strap of width w. Each M6 strap takes 8
 tracks and each M7 strap 11, on the 0.064 um track pitch of both layers.
-We counted the tracks again from the routed DEF of the second whole
-sign-off, along a cut across the middle of the block, with the strap
-widths and the TRACKS statements of the DEF. The straps are the same in
-the grid stage's DEF and in the routed one.
+We counted the tracks by hand from the routed DEF of the second whole
+sign-off's layout, along a cut across the middle of the block, with the
+strap widths and the TRACKS statements of the DEF. The straps are the same
+in the grid stage's DEF and in the routed one, and the grid depends only
+on the frozen outline. In the release run the own power check
+(flow/check_power.py, over the die) counted the same 15.5% and 21.7% from
+the grid stage's DEF.
 
 ====== ========= ============= ================ ================ ============== =======
 Layer  Straps    Tracks taken  Over the core    Over the die     Metal alone    Limit
@@ -109,10 +113,10 @@ grid of the routed layout and judge the worst drop on any node against
 3% of 0.63 V, or 18.9 mV.
 
 - Sign-off's ir check loads each instance with its power from the
-  workload run (``test=workload``, mode func, SS corner, 76.4 mW in all)
-  and uses its own layer resistances. Of the 76.4 mW the cells drew
-  18.5 mW and the SRAMs 58.0 mW, or 4.83 mW each against the
-  specification's 2.0 mW. Sign-off's
+  workload run (``test=workload``, mode func, SS corner, 76.2 mW in all
+  in the release run) and uses its own layer resistances. Of the 76.2 mW
+  the cells drew 18.2 mW and the SRAMs 58.0 mW, or 4.83 mW each against
+  the specification's 2.0 mW. Sign-off's
   power check notes that the SRAM's power is only what its Liberty and the
   configured 2.0 mW state, and 4.83 mW is close to the 2.0 mW plus the
   2.8 mW of Liberty found in the run record Power grid and IR drop on the
@@ -123,11 +127,11 @@ grid of the routed layout and judge the worst drop on any node against
   takes layer and via resistance from the trimmed platform's RC file. Once
   cells are placed, they draw their Liberty power at the solver's default
   activity, at SS. The flow runs it at the grid stage, where only the
-  SRAMs draw (24 mW). We also ran it on the routed DEF of the same layout,
-  as the second session that the script starts for itself (IR_DEF set to
-  the routed DEF, IR_SOURCES to the grid stage's feed points, the
-  trimmed platform's SS libraries), in OpenROAD on four threads in 26
-  minutes. flow/check_power.py read its report and passed.
+  SRAMs draw (24 mW). We also ran it on the routed DEF of the release
+  run's build, as the second session that the script starts for itself
+  (IR_DEF set to the routed DEF, IR_SOURCES to the grid stage's feed
+  points, the trimmed platform's SS libraries), in OpenROAD on four
+  threads in 19 minutes.
 
 Results
 -------
@@ -141,29 +145,23 @@ Results
      - VDD
      - VSS
      - Worst node
-   * - sign-off's ir check, second whole sign-off
-     - 76.4 mW workload power, SRAMs 4.83 mW each
-     - 6.90 mV, 1.09%
+   * - sign-off's ir check, release run
+     - 76.2 mW workload power, SRAMs 4.83 mW each
+     - 6.90 mV, 1.10%
      - 6.43 mV, 1.02%
      - VDD at request bank 0's low SRAM (10.52, 136.08), VSS at request
        bank 2's high SRAM (287.00, 135.70)
-   * - sign-off's ir check, by groups on the layout of commit 03971f3
-       (runs/partial-signoff.rst)
-     - 76.2 mW workload power
-     - 6.90 mV, 1.10%
-     - 6.43 mV, 1.02%
-     - not read for this run
-   * - project, grid stage of the same build (``make signoff``)
+   * - project, grid stage of the release run's build (``make signoff``)
      - SRAMs alone, 2.0 mW each (24 mW)
      - 2.89 mV, 0.46%
      - 2.60 mV, 0.41%
      - the same two SRAMs
-   * - project, routed DEF of the same build
-     - 89.5 mW, SRAMs 2.0 mW each and cells 65.5 mW at default activity
-     - 5.10 mV, 0.81%
-     - 4.85 mV, 0.77%
-     - cells at (178.85, 48.33) and (180.79, 46.98), south-east of the
-       block's middle. The SRAMs' nodes reach 2.90 mV and 2.61 mV.
+   * - project, routed DEF of the release run's build
+     - 92.0 mW, SRAMs 2.0 mW each and cells 68.0 mW at default activity
+     - 4.72 mV, 0.75%
+     - 4.42 mV, 0.70%
+     - cells at (196.51, 51.03) and (197.37, 50.76), south-east of the
+       block's middle. The SRAMs' nodes reach 2.91 mV and 2.61 mV.
 
 The limit is 18.9 mV (3%) per rail.
 
@@ -173,45 +171,44 @@ The limit is 18.9 mV (3%) per rail.
 - With the SRAMs at 2.0 mW and the cells at the solver's default activity,
   which puts 3.5 times the workload's cell power into the logic, the worst
   drop moves into the densest logic south of the retry group.
-- Among the cells, sign-off's worst node is 3.25 mV on VDD (a filler at
-  (9.99, 99.09) um, under the west request group) and 3.32 mV on VSS (the
-  clk_mesh root buffer at (157.19, 134.46) um), and the mean over all cell
-  nodes is 0.43 mV and 0.37 mV.
+- Among the cells, sign-off's worst node is about 3.4 mV on VDD (a
+  clk_mesh leaf buffer at (167.24, 99.09) um, under the retry group) and
+  3.0 mV on VSS (a filler at (276.05, 123.12) um, under the east request
+  group), and the mean over all cell nodes is 0.43 mV and 0.37 mV.
 - The specification's estimate for a 25 um feed pitch was 4.6 mV (0.7%)
   per rail at a hot-spot density of 7 uA/um2. Sign-off's figure lies above
   it mainly because each SRAM draws 2.4 times the assumed power there.
 
 The block thus uses at most 1.10% of the specification's 3% on VDD and
 1.02% on VSS, on the most pessimistic of these analyses, within the 1.5%
-that the specification now gives the block. In the chip the drop of the
+that the specification gives the block. In the chip the drop of the
 chip's own grid down to the feed points adds to this, and the chip may use
 up to 1.90% (12.0 mV) on VDD and 1.98% (12.5 mV) on VSS before the sum
-reaches 3%. The other rows of the table are from the second whole
-sign-off's layout (frozen RTL), as the section above says; the grid stage
-of the re-closed layout gives the same 0.46% and 0.41% with the SRAMs
-alone (flow/check_power.py on commit 03971f3).
+reaches 3%. The layout of the second whole sign-off (frozen RTL) gave
+1.09% and 1.02% in sign-off and 0.81% and 0.77% in the project's routed
+analysis.
 
 Pictures
 --------
 
 .. image:: ir-vdd.png
    :width: 592
-   :alt: Static IR drop on VDD, second whole sign-off
+   :alt: Static IR drop on VDD, release run
 
 .. image:: ir-vss.png
    :width: 592
-   :alt: Static IR drop on VSS, second whole sign-off
+   :alt: Static IR drop on VSS, release run
 
 The maps show the worst drop in each 1 um square of the block, north up,
-from sign-off's voltage files of the second whole sign-off
-(build/signoff/final/ir/VDD.voltage.csv and VSS.voltage.csv of that run).
+from sign-off's voltage files of the release run
+(build/signoff/biobio_sam/ir/VDD.voltage.csv and VSS.voltage.csv).
 Blue is no drop, green 2.7 mV, yellow 5.3 mV and red 8 mV, with a tick
 every mV on the bar below each map. Dark grey squares have no node (the
 SRAMs and their halos), and each SRAM's own node is the white-edged
 square. They were drawn by::
 
-    python3 flow/ir_picture.py build/signoff/final/ir/VDD.voltage.csv runs/ir-vdd.png --full-mv 8
-    python3 flow/ir_picture.py build/signoff/final/ir/VSS.voltage.csv runs/ir-vss.png --full-mv 8
+    python3 flow/ir_picture.py build/signoff/biobio_sam/ir/VDD.voltage.csv runs/ir-vdd.png --full-mv 8
+    python3 flow/ir_picture.py build/signoff/biobio_sam/ir/VSS.voltage.csv runs/ir-vss.png --full-mv 8
 
 What was not run
 ----------------
@@ -220,5 +217,5 @@ What was not run
   2.0 mW assumption, or on 4.83 mW in sign-off's case.
 - No dynamic (vectorless or vector-based) drop analysis, and no analysis
   of the chip grid above the feed points.
-- The grid of the coming RTL change has not been analysed. The grid
-  itself depends only on the outline, which is frozen.
+- The project's routed analysis was run by hand on the release build, not
+  by ``make signoff``, which runs only the grid stage's analysis.
