@@ -279,8 +279,15 @@ module biobio_sam_tb;
   // an address that the present map sends to the target
   function automatic logic [51:0] address_for_target(int target);
     logic [51:0] address;
-    if (target >= 48)
-      return direct_address(target);
+    if (target >= 48) begin
+      if (target <= last_direct_target() && reference.target_of(direct_address(target)) == target)
+        return direct_address(target);
+      for (int t = 48; t <= last_direct_target(); t++)
+        if (reference.target_of(direct_address(t)) == target)
+          return direct_address(t);
+      fail($sformatf("bench: no direct region reaches target %0d", target));
+      return address;
+    end
     for (int attempt = 0; attempt < 4000; attempt++) begin
       address = hashed_address();
       if (reference.target_of(address) == target)
@@ -1373,6 +1380,55 @@ module biobio_sam_tb;
     return item != null && item.found && item.credit_class == CLASS_CREDITED;
   endfunction
 
+  // R7 window on one target of limit 2: A's retry and grant arrive two
+  // cycles after B's e0, so that A enters the empty R[t] in B's decision
+  // cycle (e0+4) and B finds a credit with one request in R[t]. B goes to
+  // the credited queue and leaves right behind A's re-send, at e0+9. From
+  // W[t] it would be picked at e0+6 at the earliest and leave at e0+10.
+  task automatic retry_window(int target, output int latency);
+    flit_record first;
+    flit_record second;
+    int unsigned id;
+    longint e0;
+    longint resend;
+    latency = -1;
+    mesh.manual[target] = 1'b1;
+    id = push_request(address_for_target(target));
+    wait_accepted(id, first);
+    wait_state(first, STATE_SENT, 100, "retry window first send");
+    wait_cycles(6);
+    trigger_record = first;
+    trigger_offset = 2;
+    trigger_id = push_request(address_for_target(target), 1'b1);
+    wait_accepted(trigger_id, second);
+    if (first == null || second == null)
+      return;
+    e0 = second.accept_cycle + SYNCHRONIZER_EDGES;
+    wait_state(first, STATE_RETRIED, 40, "retry window retry");
+    timing.probe_resend(first);
+    if (first.retry_cycle != e0 + 2 || last_credit_cycle[target] != first.retry_cycle)
+      fail($sformatf("bench: retry window of target %0d, retry at %0d and grant at %0d, intended at %0d",
+                     target, first.retry_cycle, last_credit_cycle[target], e0 + 2));
+    wait_state(first, STATE_SENT, 40, "retry window re-send");
+    resend = last_resend_cycle;
+    wait_state(second, STATE_SENT, 40, "retry window request");
+    if (second.state == STATE_SENT) begin
+      if (!found_credit(second))
+        fail($sformatf("bench: retry window of target %0d, id %0d not judged as finding a credit", target, second.id));
+      if (second.output_cycle - e0 > REQUEST_LATENCY_LIMIT)
+        fail($sformatf("retry window of target %0d: id %0d left %0d cycles after e0 %0d, limit %0d",
+                       target, second.id, second.output_cycle - e0, e0, REQUEST_LATENCY_LIMIT));
+      if (second.output_cycle <= resend)
+        fail($sformatf("retry window of target %0d: id %0d left in cycle %0d, not after the re-send of id %0d in cycle %0d",
+                       target, second.id, second.output_cycle, first.id, resend));
+      latency = int'(second.output_cycle - e0);
+    end
+    accept_and_return(first, target, 2);
+    accept_and_return(second, target, 3);
+    wait_drain(10);
+    mesh.manual[target] = 1'b0;
+  endtask
+
   task automatic test_latency();
     int unsigned id;
     flit_record first;
@@ -1381,6 +1437,9 @@ module biobio_sam_tb;
     model_request item;
     longint base;
     longint pick;
+    int latency;
+    int fastest;
+    int slowest;
     push_standard_map(4);
     push_write(target_address(60), target_value(node_of(60), 1));
     push_write(target_address(62), target_value(node_of(62), 2));
@@ -1541,6 +1600,30 @@ module biobio_sam_tb;
     end
     for (int t = 56; t < 63; t++)
       mesh.manual[t] = 1'b0;
+
+    // The R7 window at the append's offset on every target. Targets that
+    // the standard map leaves out are reached through the last direct region.
+    for (int t = 0; t < 64; t++)
+      push_write(target_address(t), target_value(node_of(t), 2));
+    wait_drain(20);
+    fastest = REQUEST_LATENCY_LIMIT;
+    slowest = 0;
+    for (int t = 0; t < 64; t++) begin
+      if (t > last_direct_target()) begin
+        push_write(region_control_address(direct_regions()), region_control_value(1'b1, 1'b0, t));
+        wait_drain(20);
+      end
+      retry_window(t, latency);
+      if (latency >= 0 && latency < fastest)
+        fastest = latency;
+      if (latency > slowest)
+        slowest = latency;
+    end
+    if (last_direct_target() < 63) begin
+      push_write(region_control_address(direct_regions()), region_control_value(1'b1, 1'b0, last_direct_target()));
+      wait_drain(20);
+    end
+    $display("bench: retry window on targets 0 to 63, request latency %0d to %0d", fastest, slowest);
   endtask
 
   // BOUNDS
