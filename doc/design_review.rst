@@ -260,7 +260,8 @@ traffic condition.
      - A request finds a credit while R[t] holds one request if C[t] is at
        least 2. It waits in the credited queue until that re-send has
        left, at d+5 at the latest.
-     - +test=latency (every offset of the window)
+     - +test=latency (every offset of the window, and offset 2, where A
+       enters R[t] in B's decision cycle, on every target)
    * - L3
      - A dequeue picked in G takes a slot in retry bank X, a read reply
        reaches its reservation age in G+1, so no pick is made, and in G+2

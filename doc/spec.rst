@@ -1065,8 +1065,10 @@ The testbench runs are these. The random run is repeated with seeds 1 to
    * - +test=latency
      - credited requests alone and back to back, granted re-sends, the R7
        window at every offset from -1 to 6 cycles after e0, requests right
-       behind configuration writes and reads, and a request behind a run
-       of one to four granted re-sends due five cycles apart
+       behind configuration writes and reads, a request behind a run of
+       one to four granted re-sends due five cycles apart, and the R7
+       window on each of the 64 targets at limit 2, with the retry
+       entering R[t] in the request's decision cycle (offset 2)
    * - +test=bounds
      - both bounds at the edge of the traffic condition: credited requests
        behind a dequeue round robin over eight lists, the R7 window behind

@@ -340,17 +340,127 @@ is caught by +test=credits. The earlier mutants stand as follows.
        by the S4 valid register, which is not gated. We found no output
        that differs.
    * - 18 (new)
-     - Survives, open. The term of ``list_one`` in retry_buffer for an
-       empty list with a pending append is stuck at 0, so in the cycle a
-       retry enters an empty R[t] the list counts as holding more than
-       one, and a request decided then would join W[t]. We added the R7
-       window behind the dequeue round robin to +test=bounds for it (retry
-       and grant 0 to 3 cycles after e0), but the run gives the same
-       timing with and without the mutant, so that cycle is not reached
-       yet.
+     - Caught by +test=latency since the change below. The term of
+       ``list_one`` in retry_buffer for an empty list with a pending
+       append is stuck at 0 in the list of target 41.
    * - 107 (new)
-     - Survives, open. ``link_valid`` stuck at 1 for the next pointer of
-       retry slot 207 lets a stale link register rewrite it. It shows only
-       when slot 207 sits inside an R[t] of two or more while the link
-       register still names it.
+     - Survives. ``link_valid`` stuck at 1 for the next pointer of retry
+       slot 207. No output differs while scan_en is 0 (below).
 
+R7 window on every target
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 18 drops the term ``stored_zero && pending_append[t] &&
+!pop_target[t]`` of ``list_one`` in the retry list of target 41 alone.
+A retry whose port cycle is P is in the answer register and appends in
+P+1, and the list shows it as a pending append in P+2, while the stored
+count is still 0. That cycle is the request's decision cycle d = e0+4 only
+for P = e0+2, so the retry arriving two cycles after e0 is the one case in
+which this term is the whole of ``list_one``. Without it R[t] reads as
+neither empty nor holding one, and a request B, for which the grant makes
+C[t] = 2, joins W[t]. There the bank write of its own enqueue keeps the
+list from being picked in d+1, so B is picked in d+2 and injected at d+6,
+10 cycles after e0. From the credited queue it leaves right behind A's
+re-send (picked in d, injected at d+4), 9 cycles after e0.
+
+Both R7 window cases already had the retry at offset 2 and reached that
+cycle, but on one target each (62 in +test=latency, 57 in +test=bounds),
+so the mutant's list was never used there. +test=latency now ends with
+the window at offset 2 on each of the 64 targets. Every TARGET is written
+with limit 2, A is sent, B arrives with C[t] = 1, and A's retry and grant
+arrive at e0+2. Target 63, which no region of the standard map reaches,
+takes the last direct region for its case, and the region is set back
+afterwards. For each target the bench checks that the retry and grant
+came at e0+2, that the latency model judges B as finding a credit, and
+that B leaves within the specification's limit and after A's re-send. B is
+also a latency probe, so the run fails if the model does not time it.
+
+We ran the new case against the draw's mutated RTL as sign-off builds it
+(+signoff_mutant=18), and once more with the offset taken from a plusarg
+in a scratch copy of the bench (not committed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - RTL
+     - Mutant 18
+   * - offset 2, targets 0 to 63
+     - B 9 cycles after e0 on every target, pass
+     - target 41: B 10 cycles after e0, fails (own check and latency
+       model)
+   * - offset 1, targets 0 to 63 (scratch copy)
+     - not run
+     - B 8 cycles after e0 on every target, pass
+
+The sign-off run --only design,bench,mutants,coverage on branch commit
+72d87f5 ends in SIGNOFF PARTIAL with all four passing, and every bench run
+passes. Mutant 18 is caught by +test=latency and the other mutants keep
+their verdicts. The before column takes its mutants from the same run on
+commit 8ef3a58 without coverage, and its coverage from the run recorded
+above, on the same RTL and bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before (commit 8ef3a58)
+     - After (commit 72d87f5)
+   * - mutants caught, all modules
+     - 26 of 30
+     - 27 of 30
+   * - mutants caught, control logic
+     - 19 of 20 (one replaced as proved)
+     - 19 of 20 (one replaced as proved)
+   * - lines covered
+     - 100% (675 of 675)
+     - 100% (675 of 675)
+   * - branches covered
+     - 99.3% (286 of 288)
+     - 99.3% (286 of 288)
+   * - +test=latency, requests worst (timed)
+     - 9 (340)
+     - 9 (468)
+   * - +test=latency, re-sends worst (timed)
+     - 6 (214)
+     - 6 (278)
+   * - +test=latency, cycles
+     - 7,873
+     - 10,576
+
+The worst figures over all runs are request_latency_cycles 9 (latency,
+bounds, random seeds 1 and 2) and resend_latency_cycles 7 (retry, random
+seeds 1 to 3). The other runs print what the table of the previous section
+gives.
+
+Mutant 107
+~~~~~~~~~~
+
+The next pointer of slot 207 sits behind the clock gate of slots 192 to
+207, whose enable is ``link_valid && link_slot[7:4] == 12`` or the mesh
+reset, with scan_en on its test pin. The mutant drops ``link_valid`` from
+the pointer's own write enable only. We went through the cases.
+
+- scan_en 0, mesh reset released. The gate opens only in cycles with
+  link_valid at 1, and there the mutated enable equals the original one.
+  Every register takes the same value.
+- Mesh reset asserted. The gate's enable holds the reset, a clk_mesh
+  register, so the gate opens at every edge, and the mutant loads
+  link_next into the pointer whenever link_slot names slot 207. The pointer has no reset in either design. The
+  same edges clear every list count, and a next pointer is read only for
+  the pop of a list that keeps an entry after the pop, through the link
+  written by the append of the entry behind it, or from the link register
+  itself in the cycle after that append. Both come after the reset has
+  ended, so a value loaded during reset is overwritten before any read.
+- scan_en 1. Every clock gate opens, and the mutant rewrites the pointer
+  from a stale link register. An output shows it when slot 207 then sits
+  inside an R[t] of two or more. The interface keeps scan_en at 0 in
+  functional operation (section Rules the mesh and software keep), the
+  RTL's registers form no scan chain, and the shift mode is simulated on
+  the netlist by the scan shift run.
+
+No bench run can see 107 within the interface, so it stays a survivor of
+the control draw. The sign-off's proof did not decide it within its
+minute, so it is not replaced either.
