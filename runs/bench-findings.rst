@@ -435,6 +435,11 @@ bounds, random seeds 1 and 2) and resend_latency_cycles 7 (retry, random
 seeds 1 to 3). The other runs print what the table of the previous section
 gives.
 
+The new case also runs at gate level. The sign-off run --only gatesim with
+the bench of commit 72d87f5, on the synthesized and final netlists of the
+release build, passes all 24 items (every run from three random starts and
+from all ones), and +test=latency gives 9 cycles on every target there too.
+
 Mutant 107
 ~~~~~~~~~~
 
