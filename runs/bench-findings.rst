@@ -394,9 +394,9 @@ in a scratch copy of the bench (not committed).
      - not run
      - B 8 cycles after e0 on every target, pass
 
-The sign-off run --only design,bench,mutants,coverage on branch commit
-72d87f5 ends in SIGNOFF PARTIAL with all four passing, and every bench run
-passes. Mutant 18 is caught by +test=latency and the other mutants keep
+The sign-off run --only design,bench,mutants,coverage with the bench and
+RTL of commit 639c9da ends in SIGNOFF PARTIAL with all four passing, and
+every bench run passes. Mutant 18 is caught by +test=latency and the other mutants keep
 their verdicts. The before column takes its mutants from the same run on
 commit 8ef3a58 without coverage, and its coverage from the run recorded
 above, on the same RTL and bench.
@@ -407,7 +407,7 @@ above, on the same RTL and bench.
 
    * - Figure
      - Before (commit 8ef3a58)
-     - After (commit 72d87f5)
+     - After (commit 639c9da)
    * - mutants caught, all modules
      - 26 of 30
      - 27 of 30
@@ -436,7 +436,7 @@ seeds 1 to 3). The other runs print what the table of the previous section
 gives.
 
 The new case also runs at gate level. The sign-off run --only gatesim with
-the bench of commit 72d87f5, on the synthesized and final netlists of the
+the bench of commit 639c9da, on the synthesized and final netlists of the
 release build, passes all 24 items (every run from three random starts and
 from all ones), and +test=latency gives 9 cycles on every target there too.
 
@@ -453,8 +453,8 @@ the pointer's own write enable only. We went through the cases.
   Every register takes the same value.
 - Mesh reset asserted. The gate's enable holds the reset, a clk_mesh
   register, so the gate opens at every edge, and the mutant loads
-  link_next into the pointer whenever link_slot names slot 207. The pointer has no reset in either design. The
-  same edges clear every list count, and a next pointer is read only for
+  link_next into the pointer whenever link_slot names slot 207. The
+  pointer has no reset in either design. The same edges clear every list count, and a next pointer is read only for
   the pop of a list that keeps an entry after the pop, through the link
   written by the append of the entry behind it, or from the link register
   itself in the cycle after that append. Both come after the reset has
@@ -469,3 +469,12 @@ the pointer's own write enable only. We went through the cases.
 No bench run can see 107 within the interface, so it stays a survivor of
 the control draw. The sign-off's proof did not decide it within its
 minute, so it is not replaced either.
+
+Weaknesses left
+~~~~~~~~~~~~~~~
+
+- The R2 sweep of +test=credits (a pop meeting an append on a list of two)
+  and the drain of +test=one_target run over targets 0 to 62, the targets
+  that the standard map's direct regions reach. A mutant in the list logic
+  of target 63 alone would pass both. Only the new R7 window case routes
+  target 63 through a reprogrammed region.
