@@ -387,19 +387,25 @@ yet sent and a retried list R[t] of sends that the mesh retried.
 
 - Every credit return for t (msh_crd_valid with msh_crd_target = t)
   increments C[t]. A credit that would take C[t] above 15 is dropped.
-- A request for t finds a credit when, at its credit decision, W[t] holds
-  no request (a request taken from W[t] counts until its flit has left the
-  request buffer's pipeline for the egress), R[t] holds at most one
-  request, C[t] is larger than the number of requests in R[t], and the
-  4-entry credited queue holds fewer than four requests at the start of
-  that cycle. It then spends its credit at once and waits for the egress
-  in the credited queue, and if R[t] holds a request, or a re-send of t
-  was picked in the two cycles before, it leaves after those re-sends.
-  Otherwise it joins the tail of W[t] and is sent from there (kind 0).
-- A target with R[t] not empty and C[t] > 0 re-sends the head of R[t]
-  (kind 1). A target with R[t] empty, W[t] not empty and C[t] > 0 sends the
-  head of W[t] (kind 0). Each send spends one credit. Re-sends come first,
-  and targets take turns within each kind, round robin.
+- A request for t finds a credit when, at its credit decision (cycle d),
+  W[t] holds no request (a request taken from W[t] counts until its flit
+  has left the request buffer's pipeline for the egress), R[t] holds no
+  request, no re-send of t was picked in cycle d - 1 (that re-send shows
+  at msh_out_valid in cycle d + 3), C[t] is at least 1, and the 4-entry
+  credited queue holds fewer than four requests at the start of that
+  cycle. It then spends its credit at once and waits for the egress in
+  the credited queue. Otherwise it joins the tail of W[t] and is sent from
+  there (kind 0).
+- Retried requests are re-sent (kind 1) in the order in which they can
+  first go. The k-th request of R[t] can go once C[t] is at least k: a
+  grant lets it go in the cycle after its msh_crd_valid cycle, and a retry
+  that finds its credit already there in the second cycle after its
+  msh_rsp_valid cycle. Of two that can first go in one cycle, the retry's
+  goes first. One re-send is picked per cycle, four cycles before its
+  msh_out_valid cycle.
+- A target with R[t] empty, W[t] not empty and C[t] > 0 sends the head of
+  W[t] (kind 0), only in a cycle without a re-send pick, and targets take
+  turns round robin. Each send spends one credit.
 - Every send holds a retry slot, named by msh_out_tag, until the mesh
   answers it. An accept (msh_rsp_valid with msh_rsp_retry = 0) frees the
   slot. A retry (msh_rsp_retry = 1) puts the slot at the tail of R[t].
@@ -420,16 +426,17 @@ Order
 - First sends to one target leave in arrival order.
 - Re-sends to one target leave in the order of their retries, one per
   credit.
-- No first send to t is committed while R[t] holds more than one request.
-  A first send committed while R[t] holds one, or up to two cycles after a
-  re-send of its target was picked, leaves after that re-send. A retry
-  enters R[t] two clk_mesh edges after the cycle in which msh_rsp_valid
-  carries it, and a first send already committed then still leaves. A
-  retry can therefore be followed by a first send of its target whose
-  msh_out_valid cycle comes after the re-send, or up to six cycles after
-  the retry's msh_rsp_valid cycle from the credited queue within the
-  traffic condition. Every later first send to t leaves after the
-  re-send.
+- No first send to t is committed while R[t] holds a request or while a
+  re-send of t picked in the cycle before is on its way. Such a request
+  waits in W[t], which sends only while R[t] is empty, so it leaves after
+  those re-sends. A re-send of t picked two cycles before a decision
+  shows in cycle d + 2, before the request can. A retry enters R[t] two
+  clk_mesh edges after the cycle in which msh_rsp_valid carries it, and a
+  first send already committed then still leaves. A retry can therefore
+  be followed by a first send of its target whose msh_out_valid cycle
+  comes after the re-send, or up to six cycles after the retry's
+  msh_rsp_valid cycle from the credited queue within the traffic
+  condition. Every later first send to t leaves after the re-send.
 - Order between different targets is free. Responses (kinds 2 and 3)
   leave in stream order among themselves. Between responses and sends the
   order is free, although the egress keeps responses and credited
@@ -540,10 +547,14 @@ correct and the testbench must accept both.
    * - A retry and its grant for t arriving 0 to 2 cycles after a new
        request for t shows in the synchronized pointer, with C[t] = 1 and
        empty lists
-     - At the new request's decision the retried request is in R[t] or
-       already picked, and the grant has raised C[t] to 2, so the request
-       finds a credit. It leaves after the re-send, within the request
-       latency limit.
+     - The retried request finds C[t] = 1, reaches R[t] two edges after
+       its msh_rsp_valid cycle and is picked then (due-order queue empty).
+       At offset 0 it was picked two cycles before the new request's
+       decision, so the request finds the grant's credit and leaves after
+       the re-send within the request latency limit. At offsets 1 and 2
+       the re-send was picked in the cycle before the decision or the
+       retry reaches R[t] in it, so the request joins W[t] and leaves
+       after the re-send, with no bound.
    * - A new request for t while R[t] holds a retried request that has no
        credit yet
      - The request joins W[t] and leaves after the re-send. It found no
@@ -584,6 +595,11 @@ correct and the testbench must accept both.
      - Each credit is spent on the oldest request in R[t] at the time of
        the pick, else on the head of W[t], else on a direct send. A request
        is re-sent once for each retry, never twice.
+   * - Re-sends of several targets that can first go in one cycle or in
+       consecutive cycles
+     - They are picked one per cycle in the order in which they could
+       first go, the retry's before the grant's within a cycle, whatever
+       their target indices.
    * - A configuration write and requests in flight
      - The packet moves down the pipeline without waiting, and the write
        takes effect in the stage that reads the register. Requests ahead
@@ -644,37 +660,45 @@ Latency and throughput figures
 The testbench prints these figures. The Gray write pointer is registered
 at the clk_agent edge that accepts a flit and passes two flops on
 clk_mesh, so at the ports the synchronized pointer shows the flit at the
-second rising clk_mesh edge after that agent edge (simulation has no
-metastability to add a third). An agent edge that coincides with a clk_mesh
-edge counts as before it. That cycle is e0, and the request's credit
-decision is in cycle e0 + 4. The request latency counts clk_mesh cycles
+second rising clk_mesh edge after that agent edge, or at the third when
+the first flop resolves late. An agent edge that coincides with a clk_mesh
+edge counts as before it. That cycle is e0. S1 takes one flit per cycle,
+at e0 + 1 or one edge after the flit before it, whichever is later, and
+the credit decision is three cycles after S1 takes the flit (cycle e0 + 4
+when it took it at e0 + 1). The request latency counts clk_mesh cycles
 from e0 to the cycle in which msh_out_valid shows the flit. A re-send is
 due in the later of the msh_rsp_valid cycle of its retry and the
 msh_crd_valid cycle of the credit that it spends. The pool C[t] spends its
 credits oldest first, in the order of the sends' commitments: a request
 that finds a credit commits at its decision, a send from W and a re-send
 at their pick, which for a re-send is four cycles before its
-msh_out_valid cycle. When a request's decision and a re-send's pick of one
-target fall in one cycle, the re-send commits first. A TARGET write's limit
-counts as credits that arrive in the cycle of its decision. The port cannot tell a grant from any other
+msh_out_valid cycle. A TARGET write's limit counts as credits that arrive
+in the cycle of its decision. The port cannot tell a grant from any other
 credit, so a grant that arrives before its retry can be spent by a first
 send, and the retried request then waits for the next credit of its
 target. The re-send latency counts from the due cycle to the cycle in
 which msh_out_valid shows the re-send.
 
-The bounds hold under this traffic condition, which the specification
-derives in its section Latency bounds:
+Both bounds hold under one traffic condition, which the specification
+derives in its section Latency bounds. Each flit has an earliest cycle,
+in which msh_out_valid would show it with nothing ahead of it. For a flit
+of the request stream (request or configuration packet, whether or not
+the egress takes it) it is five cycles after S1 takes it. For a re-send
+it is the later of six cycles after its retry's msh_rsp_valid cycle and
+five cycles after the msh_crd_valid cycle of the credit that it spends.
 
-- flits are accepted at most once per clk_agent cycle of 1.25 ns, so at
-  most floor(0.8 n) + 1 flits show in any n consecutive clk_mesh cycles;
-- at most one re-send becomes due in any five consecutive clk_mesh cycles
-  (for the re-send bound alone, at most two in any two consecutive
-  cycles);
-- for the request bound, each retry bank has a free slot (a tag with that
+- Any n consecutive clk_mesh cycles hold the earliest cycles of at most n
+  flits, or of n + 1 flits when n is three or less.
+- For the request bound, each retry bank has a free slot (a tag with that
   value of bit 7 that is not outstanding), which holds whenever fewer than
-  128 sends are outstanding;
-- admission does not wait: W holds fewer than 508 requests over all
-  targets, and at most eight responses are queued or in the pipeline.
+  128 sends are outstanding.
+- For the request bound, admission does not wait: W holds fewer than 508
+  requests over all targets, and at most eight responses are queued or in
+  the pipeline.
+
+Within the condition the credited queue holds at most two requests, so a
+request that meets the other conditions of section Credits and retries
+never finds it full.
 
 .. list-table::
    :header-rows: 1

@@ -141,8 +141,8 @@ Units
      - 64 entries of mesh node ID (8 bits) and credit limit
    * - credit_ctrl
      - per target the credit count C, waiting list W and retried list R,
-       with the send decision, the credited and dequeue queues and the
-       ready-target scheduler
+       with the send decision, the credited and dequeue queues, the
+       due-order queue of re-sends and the dequeue round robin
    * - request_buffer
      - 512 entries, 4 banks of 128 x 128 bits (8 SRAMs), per-target linked
        lists, a free bitmap and one reserved row per bank
@@ -203,9 +203,8 @@ The credit loop (target index, 64-way select of C, zero test, decrement)
 closes within one cycle, so of two back-to-back requests to one target the
 second sees the first's decrement. The count register itself takes a
 cycle's credit and spends one edge late, and the decision works from the
-stored count, the pending credit flag and the pending spend count (0 to
-2, since a re-send and a request of one target can both spend in one
-cycle). List emptiness is taken the same way from the list counts.
+stored count, the pending credit flag and the pending spend flag. List
+emptiness is taken the same way from the list counts.
 
 The modulo divides hash[11:2] by the slice count over four (10, 11 or 12),
 because every legal slice count is a multiple of four and the two low hash
@@ -242,19 +241,16 @@ can go:
 2. the response at the head of the response queue, once it has waited 12
    cycles at the head;
 3. the oldest entry of the credited queue that is free to go, that is,
-   every response that entered the response queue before it has left and
-   it is not held behind a re-send of its target (section Credits and
-   retries);
+   every response that entered the response queue before it has left;
 4. the response at the head of the response queue;
 5. the head of the dequeue queue, or the flit just captured when that
    queue is empty.
 
 Read replies and error responses enter the response queue from the
 decision stage, as credited requests enter theirs, so the two leave in
-stream order, except that a held credited request lets younger requests
-and responses pass and a response that has waited 12 cycles passes
-credited requests. A held entry holds every later entry of its own
-target as long, so first sends of one target keep their order.
+stream order, except that a response that has waited 12 cycles passes
+credited requests. A credited request never waits for a re-send of its
+own target (section Credits and retries).
 
 A send (kind 0, from the credited or the dequeue queue) takes its retry
 slot in the cycle before its injection edge and writes its flit into the
@@ -310,29 +306,42 @@ stranded, whatever order a credit and a retry arrive in.
   cycle that starts at g1, so a re-send whose retry came first is
   injected five cycles after its grant's port cycle. The credit decision
   of a request sees it from g2.
-- The scheduler makes at most one pick per cycle. It picks a re-send for
-  a target with R[t] not empty and C[t] > 0 if there is one, and otherwise
-  a dequeue for a target with W[t] not empty, R[t] empty and C[t] > 0, if
-  the dequeue path has room. Each class is round robin over the targets,
-  and either pick spends one credit.
+- A target's credits serve its retried requests in list order, so the
+  k-th request of R[t] can be re-sent once C[t] is at least k. Each time a
+  credit or a retry lets one more request of R[t] go, t is appended to the
+  due queue, 256 target indices in flops. A grant appends t in the cycle
+  that starts at g1 when R[t] holds more requests than C[t] counts without
+  it. A retry appends t in the cycle in which it reaches R[t] when C[t]
+  then covers every request of R[t]. For one target only one of the two
+  appends in a cycle, but a retry and a grant of two targets can both
+  append. The retry's entry then goes first, because it became due
+  earlier. The queue holds one entry for each request of the R
+  lists that has its credit, so 256 entries never overflow.
+- The scheduler makes at most one pick per cycle. It picks the re-send at
+  the head of the due queue, or with the queue empty the one appended in
+  that cycle, and otherwise a dequeue for a target with W[t] not empty,
+  R[t] empty and C[t] > 0, round robin over the targets, if the dequeue
+  path has room. Either pick spends one credit. Re-sends are therefore
+  picked one per cycle in the order in which they can first be picked.
 - A new request for t at the decision goes to the credited queue when
   all of these hold, and otherwise joins the tail of W[t]:
 
   - W[t] is empty and no request taken from W[t] is still on its way to
     the egress (in the three pick stages or the dequeue queue);
-  - R[t] is empty and C[t] is at least 1, or R[t] holds exactly one
-    request and C[t] is at least 2, so that the request never takes the
-    credit of a retried request;
+  - R[t] is empty, counting a retry that reaches R[t] in the decision
+    cycle, and no re-send of t was picked in the cycle before;
+  - C[t] is at least 1;
   - the credited queue holds fewer than four requests.
 
-  Its credit is spent at the decision. A request and a re-send of one
-  target can both spend in one cycle, so the count takes up to two spends
-  at an edge.
-- A request that goes to the credited queue while R[t] holds a request,
-  or while a re-send of t picked in one of the two cycles before is still
-  on its way, is held in the queue until those re-sends have been
-  injected (at most three, counted as they leave), so it leaves after
-  them. Entries of other targets pass it.
+  Its credit is spent at the decision. A re-send of t is picked only
+  while R[t] is not empty, so a request and a pick never spend a credit of
+  one target in one cycle, and the count takes at most one spend at an
+  edge.
+- A re-send of t picked two cycles before the decision is injected at
+  d+2, the request's earliest edge, so the request leaves after it
+  without waiting. A re-send picked later, or a request still in R[t],
+  would make the request wait, so the request joins W[t] instead and
+  leaves after it.
 - An accept frees the slot. A retry appends the slot to R[t].
 - A pop and an append on one list in the same cycle are bypassed. When the
   pop takes the last entry, the appended slot becomes the head. Emptiness
@@ -342,73 +351,93 @@ First sends to a target leave in arrival order. The credited queue lies
 ahead of the dequeue queue at the egress, and both wait for the same
 retry-slot rule, so a request that reached W[t] after a credited request of
 t never leaves before it. Re-sends leave in retry order, one per credit,
-and so follow the credit-grant order. No first send to t is committed while
-R[t] holds more than one request, and a first send committed while R[t]
-holds one leaves after its re-send. A retry reaches R[t] two
-edges after it arrives at the port, so a first send committed before that
-still leaves, before or after the re-send: their order is free. Within the
-traffic condition a credited first send leaves at most five cycles after
-its decision, so at most six cycles after the retry's port cycle. A send
-from W has no bound while credited requests and re-sends fill the egress.
+and so follow the credit-grant order. No first send to t is committed
+while R[t] holds a request, so a first send leaves after every re-send of
+its target whose retry reached R[t] by its decision. A retry reaches R[t]
+two edges after it arrives at the port, so a first send committed before
+that still leaves, before or after the re-send: their order is free.
+Within the traffic condition a credited first send leaves at most five
+cycles after its decision, so at most six cycles after the retry's port
+cycle. A send from W has no bound while credited requests and re-sends
+fill the egress.
 
 Latency bounds
 --------------
 
-A request that finds a credit (section Credits and retries: the first
-two conditions at its decision, with room in the credited queue, which
-the traffic condition below guarantees) is sent from the credited queue.
-Its synchronized pointer shows it at e0, it is at the decision in cycle
-e0+4 and it reaches the injection register six cycles after e0 when
-nothing is ahead of it. A re-send whose grant comes after its retry is
-picked in the cycle that starts at g1 and injected five cycles after the
-grant's port cycle. One whose retry comes after its credit is picked two
-cycles after the retry's port cycle, when the retry has reached R[t], and
-injected six cycles after it. The bounds of 9 and 7 cycles leave three
-and at least one cycles of wait.
+A request that finds a credit is sent from the credited queue. Its
+synchronized pointer shows it at e0, S1 takes it at e1, it is at the
+decision in cycle e0+4 and msh_out_valid shows it in cycle e0+6 when
+nothing is ahead of it. S1 takes one flit per cycle, so a flit that shows
+in the same cycle as the flit before it (a synchronizer that resolves a
+cycle late) enters S1 one edge later, and its stages follow one cycle
+later. A re-send whose grant comes after its retry is picked in the cycle
+that starts at g1 and shown five cycles after the grant's port cycle. One
+whose retry comes after its credit is picked two cycles after the retry's
+port cycle, when the retry has reached R[t], and shown six cycles after
+it. The bounds of 9 and 7 cycles leave three and at least one cycles of
+wait.
 
-No scheduler meets both bounds when granted re-sends and credited requests
-ask for more than one flit per mesh cycle, so each bound holds under a
-traffic condition on the mesh's returns. We count a re-send as due in the
-port cycle of its retry or of the credit that it spends, whichever is
-later, with each target's credits spent oldest first.
+No scheduler meets both bounds when re-sends and credited requests ask
+for more than one flit per mesh cycle, so both bounds hold under one
+traffic condition on the egress's load. Each flit has an earliest cycle,
+the cycle in which msh_out_valid would show it with nothing ahead of it:
 
-- Re-send bound. Re-sends wait only for other re-sends. With at most two
-  re-sends due in any two consecutive cycles, at most one re-send is ever
-  left over from one cycle to the next. A cycle with two new re-sends is
-  followed by one with none, so the one left over is picked in that next
-  cycle, whatever the round robin prefers. Every re-send is therefore
-  picked at most one cycle after it could first be, and injected at most
-  7 cycles after it is due.
-- Request bound. A credited request waits only for earlier credited
-  requests and responses, which leave in stream order, and for re-sends.
-  Take at most one re-send due in any five consecutive cycles, and flits
-  accepted at most once per clk_agent cycle of 1.25 ns. In any n
-  consecutive mesh cycles the synchronized pointer then shows at most
-  floor(0.8 n) + 1 flits (the + 1 for a synchronizer that resolves late),
-  and at most ceil(0.2 n) re-sends are due. Let a credited request that is
-  not held wait w cycles, at the end of a run of m + w cycles in which
-  every injection is a re-send, a credited request or a response ahead of
-  it, where m counts the cycles up to its earliest slot. Every flit
-  injected in that run became ready in it, so
-  m + w <= floor(0.8 m) + 1 + ceil(0.2 (m + w)) <= m + 0.2 w + 1.8, which
-  gives w <= 2 and a latency of at most 8. The same count keeps every
-  response below an age of 12. A held request does not delay requests of
-  other targets, which pass it. It is held behind a re-send of its own
-  target picked at d - 2 to d, and under the condition that re-send is
-  picked at d at the latest, since it had its credit before. It is the one
-  re-send due in its five-cycle window, so the request leaves in the first
-  slot after it that the flits ahead of the request leave free, at d + 5
-  or, behind at most two of them that also wait for their earliest slot,
-  no later than the not-held bound. Every credited request is therefore
-  injected at most 9 cycles after e0, and the credited queue holds at most
-  three requests.
-- The request bound also needs a free retry row in the bank that the
+- every flit that the synchronized pointer shows (request or
+  configuration packet), five cycles after the edge at which S1 takes it,
+  which is e0+6, or one cycle after the flit before it when that is later;
+- every re-send, the later of six cycles after its retry's port cycle and
+  five cycles after the port cycle of the credit that it spends, with each
+  target's credits spent oldest first.
+
+The condition is that any n consecutive cycles hold the earliest cycles
+of at most n flits, or of n + 1 flits when n is three or less. A flit of
+the request stream that the egress does not take (a request that joins W,
+a configuration write) still counts, because it takes its S1 cycle.
+
+- Re-send bound. Re-sends wait only for other re-sends, and the due queue
+  picks them in the order in which they can first be picked, which is
+  four cycles before their earliest cycle. Let re-send Y be pickable in
+  cycle y and picked in y + w, and let s be the last cycle up to y that
+  starts with the due queue empty. From s to y + w one re-send is picked
+  in every cycle, and each was pickable in s to y, so its earliest cycle
+  lies in s+4 to y+4. For a re-send of a grant, those y + w - s + 1
+  re-sends fall in a window of y - s + 1 cycles, so w is at most 1 and
+  the latency at most 1 + 1 + 4 = 6. For a re-send of a retry, the
+  y + w - s re-sends ahead of it were pickable before y, since a grant's
+  entry of cycle y goes after it, and fall in a window of y - s cycles, so
+  w is at most 1 and the latency at most 2 + 1 + 4 = 7.
+- Request bound. A credited request X waits only for the flits ahead of
+  it: re-sends, and the earlier credited requests and responses, which
+  leave in stream order. It is never held behind its own target. Let X's
+  earliest cycle be e0 + 6 + k, where k counts the flits shown with or
+  before X that S1 took after e1, and let X be shown w cycles after its
+  earliest cycle. Let a be the first cycle of the run of cycles before
+  X's in which every shown flit is ahead of X. Every flit shown in the run
+  has its earliest cycle in the run, because one that could go before a
+  would have been shown in a - 1. If the run starts at least k cycles
+  before X's earliest cycle, the run's window holds its flits and X, one
+  more than its length of at least k + w cycles. Otherwise the k flits
+  before X whose earliest cycles fall before the run were not shown in
+  it, and the window of k + w cycles that ends where the run does holds
+  them, the run's flits and X, again one more than its length. The
+  condition allows one more only in three cycles or less, so k + w is at
+  most 3 and X is shown at most 9 cycles after e0.
+- The same count applies to read replies and error responses, so none
+  waits 12 cycles at the head of the response queue. It also bounds the
+  credited queue. If it held three requests in some cycle, the oldest
+  would have waited from its earliest cycle while the second's earliest
+  cycle had come, and the run's window up to that cycle would hold two
+  flits more than its length. The credited queue therefore holds at most
+  two requests, and a request never finds it full within the condition.
+- The request bound also needs admission not to wait (section Admission
+  of the Biobio-SAM interface) and a free retry row in the bank that the
   re-send of that edge does not read. Both banks have one whenever fewer
   than 128 sends are outstanding, and otherwise whenever each bank's tags
-  (tag[7]) are not all outstanding. The re-send bound does not, because a
-  re-send keeps its slot.
+  (tag[7]) are not all outstanding. The re-send bound needs neither,
+  because a re-send keeps its slot and its order does not depend on the
+  front end.
 
-Without these conditions both kinds of send still leave in order and no
+Without the condition both kinds of send still leave in order and no
 flit is lost. Only the latency grows.
 
 Buffer banks
@@ -766,6 +795,11 @@ Retry buffer
   sustain full injection while the mesh answers within 256 cycles.
 - 256 entries are 4 macros. List pointers take 8 bits, list counts and
   held counts 9 bits (0 to 256).
+- The due queue holds the target index of each retried request that has
+  its credit and is not yet picked, at most one per retry slot, so 256
+  entries of 6 bits. A retry and a grant can append two entries in one
+  cycle, so the entries lie in two lanes of 128, and entry i is in lane
+  i mod 2. Each lane takes at most one write per cycle.
 
 Credits
 -------
