@@ -116,12 +116,12 @@ module credit_ctrl (
   );
 
   // BUFFER STATE
-  logic [TARGETS-1:0] request_list_ready;
-  logic [TARGETS-1:0] request_list_empty;
-  logic [TARGETS-1:0] retry_list_ready;
-  logic [TARGETS-1:0] retry_list_empty;
-  logic [TARGETS-1:0] retry_list_one;
-  logic [TARGETS-1:0] held_empty;
+  logic [TARGETS-1:0]      request_list_ready;
+  logic [TARGETS-1:0]      request_list_empty;
+  logic [TARGETS-1:0]      retry_list_empty;
+  logic [TARGETS-1:0]      retry_list_entered;
+  logic [TARGETS-1:0][4:0] retry_list_count;
+  logic [TARGETS-1:0]      held_empty;
   logic               slot_ok;
   logic [7:0]         slot;
   logic [127:0]       dequeue_flit;
@@ -131,9 +131,9 @@ module credit_ctrl (
   // CREDITS
   logic [TARGETS-1:0][3:0] credit;          // count with this cycle's pending updates
   logic [TARGETS-1:0]      credit_nonzero;
-  logic [TARGETS-1:0]      credit_two;      // enough for a re-send and a request in one cycle
   logic [TARGETS-1:0]      credit_again;    // still nonzero after a spend now
   logic [TARGETS-1:0]      credit_hit;
+  logic [TARGETS-1:0]      covered;         // C[t] covers every request of R[t]
 
   // PICK PIPELINE
   // A pick in cycle c pops its list in c+1, reads the SRAM at edge c+2 and
@@ -168,50 +168,125 @@ module credit_ctrl (
   logic                          dequeue_pop;
 
   // SCHEDULER
-  // Re-sends come first and are never held back. A dequeue is picked only
-  // while its pipeline and queue have room for it.
-  logic [TARGETS-1:0] resend_ready;
+  // Re-sends are picked in the order in which they can first go, from the
+  // due queue, and are never held back. A dequeue is picked only in a cycle
+  // without a re-send and while its pipeline and queue have room for it.
+  logic               retry_due;
+  logic [5:0]         retry_due_target;
+  logic               grant_due;
+  logic               due_valid;
+  logic [5:0]         due_head_target;
+  logic               any_resend;
+  logic [5:0]         resend_target;
   logic [TARGETS-1:0] dequeue_ready;
-  logic [TARGETS-1:0] resend_mask;
   logic [TARGETS-1:0] dequeue_mask;
-  logic [TARGETS-1:0] resend_grant;
   logic [TARGETS-1:0] dequeue_grant;
   logic [TARGETS-1:0] pick_resend;
   logic [TARGETS-1:0] pick_dequeue;
-  logic               any_resend;
   logic               take_dequeue;
 
-  // A re-send may spend a credit in the cycle after the port registers it,
-  // one cycle before the count shows it.
-  assign resend_ready  = (credit_nonzero | credit_hit) & retry_list_ready;
+  // A retry that reaches R[t] with its credit already there can go now; a
+  // grant can go at once when R[t] holds a request that no credit covers.
+  assign retry_due        = |(retry_list_entered & covered);
+  assign retry_due_target = target_of(retry_list_entered);
+  assign grant_due        = credit_valid && !covered[credit_target] && credit[credit_target] != 4'd15;
+
+  assign any_resend    = due_valid || retry_due || grant_due;
+  assign resend_target = due_valid ? due_head_target : (retry_due ? retry_due_target : credit_target);
+  assign pick_resend   = any_resend ? (TARGETS'(1) << resend_target) : '0;
+
   assign dequeue_ready = credit_nonzero & request_list_ready & retry_list_empty;
   assign dequeue_room  = (3'(stage1_dequeue) + 3'(stage2_dequeue) + 3'(stage3_dequeue) + dequeue_count) < 3'(QUEUE_DEPTH);
-  assign any_resend    = |resend_ready;
   assign take_dequeue  = !any_resend && (|dequeue_ready) && dequeue_room;
-  assign resend_grant  = round_robin(resend_ready, resend_mask);
   assign dequeue_grant = round_robin(dequeue_ready, dequeue_mask);
-  assign pick_resend   = any_resend ? resend_grant : '0;
   assign pick_dequeue  = take_dequeue ? dequeue_grant : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      resend_mask  <= '0;
       dequeue_mask <= '0;
+    end else if (take_dequeue) begin
+      dequeue_mask <= mask_above(dequeue_grant);
+    end
+  end
+
+  // DUE QUEUE
+  // One entry per retried request that has its credit, so 256 never
+  // overflow. A retry and a grant of two targets can both append in one
+  // cycle, the retry's first, so entry i lies in lane i[0] and each lane
+  // takes one write per cycle. With the queue empty the first new entry
+  // is picked at once instead of appended.
+  localparam int DUE_ROWS = 128;
+
+  logic [7:0]                     due_head;
+  logic [7:0]                     due_tail;
+  logic [8:0]                     due_count;
+  logic                           append_retry;
+  logic                           append_grant;
+  logic                           append_first;
+  logic                           append_second;
+  logic [5:0]                     first_target;
+  logic [7:0]                     second_slot;
+  logic [1:0][DUE_ROWS-1:0][5:0]  due_entry;
+
+  assign due_valid     = (due_count != 9'd0);
+  assign append_retry  = retry_due && due_valid;
+  assign append_grant  = grant_due && (due_valid || retry_due);
+  assign append_first  = append_retry || append_grant;
+  assign append_second = append_retry && append_grant;
+  assign first_target  = append_retry ? retry_due_target : credit_target;
+  assign second_slot   = due_tail + 8'd1;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_due_lane
+    logic       lane_write;
+    logic [6:0] lane_row;
+    logic [5:0] lane_target;
+
+    // the first entry goes to lane due_tail[0], the second to the other
+    assign lane_write  = (append_first && due_tail[0] == 1'(lane)) || (append_second && due_tail[0] != 1'(lane));
+    assign lane_row    = (due_tail[0] == 1'(lane)) ? due_tail[7:1] : second_slot[7:1];
+    assign lane_target = (due_tail[0] == 1'(lane)) ? first_target : credit_target;
+
+    for (genvar row = 0; row < DUE_ROWS; row++) begin : g_due_row
+      logic       row_clock;
+      logic [5:0] target_value;
+
+      clock_gate u_gate (
+        .clk      (clk),
+        .enable   ((lane_write && lane_row == 7'(row)) || reset),
+        .scan_en  (scan_en),
+        .gated_clk(row_clock)
+      );
+
+      always_ff @(posedge row_clock) begin
+        target_value <= lane_target;
+      end
+
+      assign due_entry[lane][row] = target_value;
+    end
+  end
+
+  assign due_head_target = due_entry[due_head[0]][due_head[7:1]];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      due_head  <= '0;
+      due_tail  <= '0;
+      due_count <= '0;
     end else begin
-      if (any_resend) begin
-        resend_mask <= mask_above(resend_grant);
+      if (due_valid) begin
+        due_head <= due_head + 8'd1;
       end
-      if (take_dequeue) begin
-        dequeue_mask <= mask_above(dequeue_grant);
-      end
+      due_tail  <= due_tail + 8'(append_first) + 8'(append_second);
+      due_count <= due_count + 9'(append_first) + 9'(append_second) - 9'(due_valid);
     end
   end
 
   // CREDIT DECISION
-  // A request finds a credit when W[t] holds nothing and a credit is left
-  // beyond R[t], which may hold one request. A request taken from W[t]
-  // counts until it has left the pick pipeline and the dequeue queue, so
-  // that a later request cannot pass it.
+  // A request finds a credit only with W[t] and R[t] empty and no re-send of
+  // t picked in the cycle before, so it never waits behind its own target;
+  // one picked two cycles before leaves at the request's earliest edge. A
+  // request taken from W[t] counts until it has left the pick pipeline and
+  // the dequeue queue, so that a later request cannot pass it.
   localparam int CREDITED_DEPTH = 4;
 
   logic [TARGETS-1:0] request_onehot;
@@ -222,7 +297,8 @@ module credit_ctrl (
   logic               enqueue;
 
   assign request_onehot = TARGETS'(1) << req_target;
-  assign credit_found   = request_list_empty & ((retry_list_empty & credit_nonzero) | (retry_list_one & credit_two));
+  assign credit_found   = request_list_empty & retry_list_empty & credit_nonzero
+                        & ~(stage1_resend ? stage1_onehot : '0);
 
   always_comb begin
     dequeue_pending = (stage1_dequeue && stage1_target == req_target)
@@ -243,10 +319,10 @@ module credit_ctrl (
 
   // CREDIT COUNTS
   // The count register takes a cycle's credit and spends one edge late.
-  // A re-send and a request of one target can both spend in one cycle.
-  logic [TARGETS-1:0]      write_hit;
-  logic [TARGETS-1:0]      pending_credit;
-  logic [TARGETS-1:0][1:0] pending_spend;
+  // At most one pick or request spends a target's credit in a cycle.
+  logic [TARGETS-1:0] write_hit;
+  logic [TARGETS-1:0] pending_credit;
+  logic [TARGETS-1:0] pending_spend;
 
   assign credit_hit = credit_valid ? (TARGETS'(1) << credit_target) : '0;
   assign write_hit  = target_write ? (TARGETS'(1) << target_index) : '0;
@@ -262,15 +338,15 @@ module credit_ctrl (
   for (genvar t = 0; t < TARGETS; t++) begin : g_credit
     logic [3:0] stored;
     logic [4:0] total;
-    logic [1:0] spend;
+    logic       spend;
 
-    assign spend = 2'(pick_resend[t] | pick_dequeue[t]) + 2'(direct && request_onehot[t]);
+    assign spend = pick_resend[t] || pick_dequeue[t] || (direct && request_onehot[t]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        pending_spend[t] <= '0;
+        pending_spend[t] <= 1'b0;
       end else begin
-        pending_spend[t] <= write_hit[t] ? 2'd0 : spend;
+        pending_spend[t] <= spend && !write_hit[t];
       end
     end
 
@@ -279,8 +355,8 @@ module credit_ctrl (
     assign credit[t] = (total > 5'd15) ? 4'd15 : total[3:0];
 
     assign credit_nonzero[t] = (credit[t] != 4'd0);
-    assign credit_two[t]     = (credit[t] > 4'd1);
-    assign credit_again[t]   = credit_two[t] || (credit_nonzero[t] && credit_hit[t]);
+    assign credit_again[t]   = (credit[t] > 4'd1) || (credit_nonzero[t] && credit_hit[t]);
+    assign covered[t]        = ({1'b0, credit[t]} >= retry_list_count[t]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -338,72 +414,36 @@ module credit_ctrl (
 
   // CREDITED QUEUE
   // Entries are kept oldest first. Each waits for the responses queued
-  // before it, so that the two leave in stream order, and for the
-  // re-sends of its target that were picked in the two cycles before its
-  // decision or wait in R[t], so that it leaves after them. The oldest
-  // entry that is free to go leaves, so a held entry blocks only the
-  // later entries of its own target, which are held as long.
+  // before it, so that the two leave in stream order. Those responses are
+  // queued before every later entry too, so only the head can be free.
   logic [CREDITED_DEPTH-1:0][127:0] credited_entry_flit;
   logic [CREDITED_DEPTH-1:0][5:0]   credited_entry_target;
   logic [CREDITED_DEPTH-1:0]        credited_entry_valid;
-  logic [CREDITED_DEPTH-1:0][1:0]   credited_entry_hold;   // re-sends of its target still to go
   logic [CREDITED_DEPTH-1:0][3:0]   credited_entry_ahead;  // responses queued before it
-  logic [CREDITED_DEPTH-1:0][1:0]   hold_left;
   logic [CREDITED_DEPTH-1:0][3:0]   ahead_left;
-  logic [CREDITED_DEPTH-1:0]        credited_free;
-  logic [1:0]                       credited_select;
-  logic [CREDITED_DEPTH-1:0]        credited_after;        // the entry leaving and those after it
   logic [2:0]                       credited_write;
-  logic [1:0]                       hold_start;
   logic [3:0]                       ahead_start;
   logic                             credited_valid;
   logic                             credited_taken;
 
-  assign hold_start = 2'(retry_list_one[req_target])
-                    + 2'(stage1_resend && stage1_target == req_target)
-                    + 2'(stage2_resend && stage2_target == req_target);
-
-  assign ahead_start = response_count - 4'(response_taken);
-
-  for (genvar entry = 0; entry < CREDITED_DEPTH; entry++) begin : g_credited_count
-    logic resend_left;
-
-    assign resend_left          = stage3_resend && stage3_target == credited_entry_target[entry];
-    assign hold_left[entry]     = credited_entry_hold[entry] - 2'(resend_left && credited_entry_hold[entry] != 2'd0);
-    assign ahead_left[entry]    = credited_entry_ahead[entry] - 4'(response_taken && credited_entry_ahead[entry] != 4'd0);
-    assign credited_free[entry] = credited_entry_valid[entry]
-                               && credited_entry_hold[entry] == 2'd0
-                               && credited_entry_ahead[entry] == 4'd0;
-  end
-
-  always_comb begin
-    credited_select = '0;
-    for (int entry = CREDITED_DEPTH - 1; entry >= 0; entry--) begin
-      if (credited_free[entry]) begin
-        credited_select = 2'(entry);
-      end
-    end
-  end
-
-  assign credited_valid = |credited_free;
-  assign credited_after = ~((CREDITED_DEPTH'(1) << credited_select) - CREDITED_DEPTH'(1));
+  assign ahead_start    = response_count - 4'(response_taken);
+  assign credited_valid = credited_entry_valid[0] && credited_entry_ahead[0] == 4'd0;
   assign credited_write = credited_count - 3'(credited_taken);
 
   for (genvar entry = 0; entry < CREDITED_DEPTH; entry++) begin : g_credited
     localparam int NEXT = (entry + 1) % CREDITED_DEPTH;
 
     logic         entry_write;
-    logic         entry_shift;
     logic         entry_clock;
     logic [127:0] flit_value;
     logic [5:0]   target_value;
 
-    assign entry_write = direct && credited_write == 3'(entry);
-    assign entry_shift = credited_taken && credited_after[entry];
+    assign entry_write       = direct && credited_write == 3'(entry);
+    assign ahead_left[entry] = credited_entry_ahead[entry] - 4'(response_taken && credited_entry_ahead[entry] != 4'd0);
 
     clock_gate u_entry_gate (
       .clk      (clk),
-      .enable   (entry_write || entry_shift || reset),
+      .enable   (entry_write || credited_taken || reset),
       .scan_en  (scan_en),
       .gated_clk(entry_clock)
     );
@@ -424,18 +464,14 @@ module credit_ctrl (
     always_ff @(posedge clk) begin
       if (reset) begin
         credited_entry_valid[entry] <= 1'b0;
-        credited_entry_hold[entry]  <= '0;
         credited_entry_ahead[entry] <= '0;
       end else if (entry_write) begin
         credited_entry_valid[entry] <= 1'b1;
-        credited_entry_hold[entry]  <= hold_start;
         credited_entry_ahead[entry] <= ahead_start;
-      end else if (entry_shift) begin
+      end else if (credited_taken) begin
         credited_entry_valid[entry] <= (entry < CREDITED_DEPTH - 1) && credited_entry_valid[NEXT];
-        credited_entry_hold[entry]  <= hold_left[NEXT];
         credited_entry_ahead[entry] <= ahead_left[NEXT];
       end else begin
-        credited_entry_hold[entry]  <= hold_left[entry];
         credited_entry_ahead[entry] <= ahead_left[entry];
       end
     end
@@ -551,9 +587,9 @@ module credit_ctrl (
     .response_retry(answer_retry),
     .response_tag  (answer_tag),
     .pick          (pick_resend),
-    .list_ready    (retry_list_ready),
     .list_empty    (retry_list_empty),
-    .list_one      (retry_list_one),
+    .list_entered  (retry_list_entered),
+    .list_count    (retry_list_count),
     .held_empty    (held_empty),
     .resend_flit   (resend_flit),
     .resend_tag    (resend_tag)
@@ -569,8 +605,8 @@ module credit_ctrl (
     .resend_tag     (resend_tag),
     .resend_target  (stage3_target),
     .credited_valid (credited_valid),
-    .credited_flit  (credited_entry_flit[credited_select]),
-    .credited_target(credited_entry_target[credited_select]),
+    .credited_flit  (credited_entry_flit[0]),
+    .credited_target(credited_entry_target[0]),
     .dequeue_valid  (dequeue_valid),
     .dequeue_flit   (dequeue_out_flit),
     .dequeue_target (dequeue_out_target),

@@ -11,10 +11,10 @@ module retry_buffer (
   input  logic           response_valid,  // registered mesh response
   input  logic           response_retry,
   input  logic [7:0]     response_tag,
-  input  logic [63:0]    pick,            // one-hot re-send pick, a subset of list_ready
-  output logic [63:0]    list_ready,
+  input  logic [63:0]    pick,            // one-hot re-send pick
   output logic [63:0]    list_empty,
-  output logic [63:0]    list_one,        // exactly one entry, before this cycle's pick
+  output logic [63:0]    list_entered,    // a retry reached the list at this edge
+  output logic [63:0][4:0] list_count,    // entries before this cycle's pick, 16 for 16 or more
   output logic [63:0]    held_empty,      // no retry slot held for the target
   output logic [127:0]   resend_flit,     // flit read for the pick of three cycles before
   output logic [7:0]     resend_tag
@@ -244,25 +244,23 @@ module retry_buffer (
     logic [8:0] held_value;
     logic       stored_zero;
     logic       stored_one;
-    logic       stored_two;
+    logic       list_ready;
 
     assign stored_zero     = (count_value == 9'd0);
     assign stored_one      = (count_value == 9'd1);
-    assign stored_two      = (count_value == 9'd2);
     assign count_zero[t]   = (stored_zero && pending_append[t] == pop_target[t])
                           || (stored_one && pop_target[t] && !pending_append[t]);
     assign count_settled   = count_value + 9'(pending_append[t]) - 9'(pop_target[t]);
     assign list_empty[t]   = count_zero[t];
-    assign list_one[t]     = (stored_one && pending_append[t] == pop_target[t])
-                          || (stored_zero && pending_append[t] && !pop_target[t])
-                          || (stored_two && pop_target[t] && !pending_append[t]);
+    assign list_entered[t] = pending_append[t];
+    assign list_count[t]   = (count_settled > 9'd15) ? 5'd16 : count_settled[4:0];
     assign held_empty[t]   = (held_value == 9'd0);
 
-    assign list_ready[t]   = !count_zero[t];
+    assign list_ready      = !count_zero[t];
 
     clock_gate u_gate (
       .clk      (clk),
-      .enable   (append_hit[t] || claim_hit[t] || release_hit[t] || list_ready[t] || pop_target[t]
+      .enable   (append_hit[t] || claim_hit[t] || release_hit[t] || list_ready || pop_target[t]
                  || pending_append[t] || reset),
       .scan_en  (scan_en),
       .gated_clk(gated_clock)
