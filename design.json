@@ -57,7 +57,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +sync_late=20",
       "+test=bounds",
       "+test=one_target",
       "+test=config",
@@ -65,9 +65,9 @@
       "+test=retry",
       "+test=resets",
       "+test=passthrough",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=1 +sync_late=25",
+      "+test=random +seed=2 +sync_late=25",
+      "+test=random +seed=3 +sync_late=25"
     ]
   },
   "spec": "doc/spec.rst",

@@ -84,6 +84,32 @@ module biobio_sam_tb;
     .scan_out       (scan_out)
   );
 
+  // SYNCHRONIZER MODEL
+  // With +sync_late=N the synchronizer's simulation model resolves about N
+  // percent of the pointer changes a cycle late, chosen from the change
+  // time. The bench repeats the choice, so it knows each flit's e0.
+  int           sync_late_percent;
+  bit           sync_model_active;
+  bit           pair_pending;        // next two flits must show in one cycle
+  bit           late_pending;        // next flit goes at an edge that resolves late
+  real          last_agent_edge;
+
+  function automatic bit sync_resolves_late(longint change_ps);
+    longint unsigned mixed;
+    mixed = longint'(change_ps) * 64'h9E37_79B9_7F4A_7C15 + longint'(seed) * 64'hC2B2_AE3D_27D4_EB4F;
+    mixed = mixed ^ (mixed >> 29);
+    return int'((mixed >> 40) % 100) < sync_late_percent;
+  endfunction
+
+  function automatic longint mesh_cycle_at(real time_ns);
+    return longint'($floor((time_ns - 0.5 * mesh_period) / mesh_period)) + 1;
+  endfunction
+
+  function automatic longint predicted_e0(real time_ns);
+    return mesh_cycle_at(time_ns) + SYNCHRONIZER_EDGES
+           + (sync_model_active && sync_resolves_late(longint'(time_ns * 1000.0)));
+  endfunction
+
   // BENCH STATE
   string        test_name;
   int           seed;
@@ -115,6 +141,10 @@ module biobio_sam_tb;
   flit_record   trigger_record;
   int           trigger_target;
   int           trigger_offset;
+  int unsigned  trigger_grants_id;   // request whose e0 places a grant a cycle for each target
+  int           trigger_grant_targets[$];
+  flit_record   resend_log[$];       // re-sends in the order they showed
+  longint       resend_log_cycle[$];
 
   int           spent[64];
   int           returned[64];
@@ -311,6 +341,22 @@ module biobio_sam_tb;
         push_write(target_address(t), target_value(node_of(t), limit));
   endfunction
 
+  // Targets past the last direct region are reached by pointing that
+  // region at them
+  task automatic reach_target(int target);
+    if (target <= last_direct_target())
+      return;
+    push_write(region_control_address(direct_regions()), region_control_value(1'b1, 1'b0, target));
+    wait_drain(20);
+  endtask
+
+  task automatic restore_last_region();
+    if (last_direct_target() < 63) begin
+      push_write(region_control_address(direct_regions()), region_control_value(1'b1, 1'b0, last_direct_target()));
+      wait_drain(20);
+    end
+  endtask
+
   // TARGET STATE SEEN FROM OUTSIDE
   function automatic int in_flight(int target);
     return spent[target] - returned[target];
@@ -338,6 +384,7 @@ module biobio_sam_tb;
   function automatic void accept_flit(logic [127:0] flit, longint edge_cycle);
     flit_record record;
     logic [11:0] address;
+    longint stream_s1;
     int target;
     record = new();
     record.index = records.size();
@@ -346,11 +393,14 @@ module biobio_sam_tb;
     record.group = GROUP_NORMAL;
     record.source = flit[119:112];
     record.state = STATE_PENDING;
+    record.late = sync_model_active && sync_resolves_late(longint'($realtime * 1000.0));
+    record.e0 = edge_cycle + SYNCHRONIZER_EDGES + record.late;
     if (mesh_in_reset)
       accepted_in_mesh_reset++;
     if (flit[127]) begin
       address = flit[75:64];
       last_config_accept = edge_cycle;
+      stream_s1 = timing.on_other_flit(record, record.e0, !flit[126]);
       if (flit[126]) begin
         record.kind = FLIT_WRITE;
         record.state = STATE_DONE;
@@ -358,7 +408,7 @@ module biobio_sam_tb;
           target = int'(address - ADDRESS_TARGET);
           if (target_idle(target)) begin
             reference.write_register(address, flit[63:0], 1'b0);
-            timing.on_pool(target, edge_cycle, int'(flit[19:16]));
+            timing.on_pool(target, stream_s1 + 3, int'(flit[19:16]));
           end else if (target_held(target)) begin
             reference.write_register(address, flit[63:0], 1'b1);
           end else begin
@@ -374,7 +424,7 @@ module biobio_sam_tb;
         if (trigger_read) begin
           // grant counted from the read's decision, e0 + 4
           trigger_read = 1'b0;
-          mesh.add_credit(trigger_target, edge_cycle + SYNCHRONIZER_EDGES + 4 + trigger_offset, 1'b1);
+          mesh.add_credit(trigger_target, record.e0 + 4 + trigger_offset, 1'b1);
         end
         if (capture_reads) begin
           record.capture = 1'b1;
@@ -396,7 +446,6 @@ module biobio_sam_tb;
         end
         response_queue.push_back(record);
       end
-      timing.on_other_flit(record, edge_cycle, record.kind == FLIT_READ);
     end else begin
       record.id = flit[107:76];
       if (by_id.exists(record.id))
@@ -408,22 +457,27 @@ module biobio_sam_tb;
         record.kind = FLIT_UNMATCHED;
         record.target = -1;
         response_queue.push_back(record);
-        timing.on_other_flit(record, edge_cycle, 1'b1);
+        void'(timing.on_other_flit(record, record.e0, 1'b1));
       end else begin
         record.kind = FLIT_MAPPED;
         record.target = target;
         record.node = reference.target_node[target];
         first_queue[target].push_back(record);
         active[target]++;
-        timing.on_request(record, edge_cycle, target, record.latency_probe);
+        timing.on_request(record, record.e0, target, record.latency_probe);
         if (trigger_credit_id != 0 && record.id == trigger_credit_id) begin
           trigger_credit_id = 0;
-          mesh.add_credit(trigger_target, edge_cycle + SYNCHRONIZER_EDGES + trigger_offset);
+          mesh.add_credit(trigger_target, record.e0 + trigger_offset);
+        end
+        if (trigger_grants_id != 0 && record.id == trigger_grants_id) begin
+          trigger_grants_id = 0;
+          foreach (trigger_grant_targets[i])
+            mesh.add_credit(trigger_grant_targets[i], record.e0 + trigger_offset + i, 1'b1);
         end
         if (trigger_id != 0 && record.id == trigger_id) begin
           trigger_id = 0;
-          mesh.add_response(trigger_record, 1'b1, edge_cycle + SYNCHRONIZER_EDGES + trigger_offset);
-          mesh.add_credit(trigger_record.target, edge_cycle + SYNCHRONIZER_EDGES + trigger_offset, 1'b1);
+          mesh.add_response(trigger_record, 1'b1, record.e0 + trigger_offset);
+          mesh.add_credit(trigger_record.target, record.e0 + trigger_offset, 1'b1);
         end
       end
     end
@@ -452,6 +506,7 @@ module biobio_sam_tb;
   function automatic void observe_first_send();
     flit_record record;
     flit_record head;
+    longint decision;
     int unsigned id;
     int target;
     int tag;
@@ -501,10 +556,10 @@ module biobio_sam_tb;
     // be committed no earlier than its decision, so one decided after a
     // retry reached R[t] must not leave ahead of that re-send. One committed
     // earlier may leave late when the egress is busy.
-    if (retry_queue[target].size() > 0
-        && record.accept_cycle + SYNCHRONIZER_EDGES + 4 >= retry_queue[target][0].retry_cycle + RETRY_ENTRY_EDGES)
+    decision = timing.lookup(record) != null ? timing.lookup(record).decision : record.e0 + 4;
+    if (retry_queue[target].size() > 0 && decision >= retry_queue[target][0].retry_cycle + RETRY_ENTRY_EDGES)
       fail($sformatf("target %0d first send id %0d, decided in cycle %0d, ahead of the re-send of id %0d, whose retry reached R[t] in cycle %0d",
-                     target, id, record.accept_cycle + SYNCHRONIZER_EDGES + 4, retry_queue[target][0].id,
+                     target, id, decision, retry_queue[target][0].id,
                      retry_queue[target][0].retry_cycle + RETRY_ENTRY_EDGES));
 
     if (tag_owner[tag] != null)
@@ -540,6 +595,8 @@ module biobio_sam_tb;
                      target, record.id, retry_queue[target].size() > 0 ? retry_queue[target][0].id : 0));
     remove_retry(target, record);
     last_resend_cycle = mesh_cycle;
+    resend_log.push_back(record);
+    resend_log_cycle.push_back(mesh_cycle);
     record.state = STATE_SENT;
     record.sends++;
     eligible_since[target] = -1;
@@ -853,6 +910,7 @@ module biobio_sam_tb;
           && $realtime > agent_reset_fall_time + 0.01)
         fail("agt_req_ready high while rst_agent_n is low");
       @(posedge clk_agent);
+      last_agent_edge = $realtime;
       agent_cycle++;
       if (rst_agent_n === 1'b0 && agent_reset_edges < AGENT_RESET_ACTED_EDGES)
         agent_reset_edges++;
@@ -872,7 +930,15 @@ module biobio_sam_tb;
       end
       #(0.1 * mesh_period);
       if (!(agt_req_valid && !take)) begin
-        if (agent_queue.size() > 0 && !random.chance(agent_gap_percent)) begin
+        if (pair_pending && agent_queue.size() >= 2
+            && predicted_e0(last_agent_edge + agent_period) != predicted_e0(last_agent_edge + 2.0 * agent_period)) begin
+          agt_req_valid = 1'b0;
+        end else if (late_pending && agent_queue.size() > 0
+                     && !sync_resolves_late(longint'((last_agent_edge + agent_period) * 1000.0))) begin
+          agt_req_valid = 1'b0;
+        end else if (agent_queue.size() > 0 && !random.chance(agent_gap_percent)) begin
+          pair_pending = 1'b0;
+          late_pending = 1'b0;
           agt_req_valid = 1'b1;
           agt_req_flit = agent_queue[0];
         end else begin
@@ -1119,8 +1185,10 @@ module biobio_sam_tb;
       fail(timing.failures[i]);
     $display("bench: latency model: %0d requests found a credit, %0d timed, %0d outside the traffic condition",
              timing.requests_found, timing.requests_timed, timing.requests_broken);
-    $display("bench: latency model: %0d re-sends timed, %0d outside the traffic condition",
-             timing.resends_timed, timing.resends_broken);
+    $display("bench: latency model: %0d re-sends timed (%0d from both ends of a due range), %0d outside the traffic condition",
+             timing.resends_timed, timing.resends_ranged, timing.resends_broken);
+    $display("bench: latency model: %0d requests joined W, credited queue held at most %0d inside the condition, %0d re-send pairs held to the due order, %0d responses passed an older credited request",
+             timing.requests_waiting, timing.queue_most, timing.order_checked, timing.responses_passing);
     $display("bench: latency model undecided: %0d requests, %0d re-sends, %0d left out at a reset",
              timing.requests_undecided, timing.resends_undecided, timing.excluded_count);
     foreach (timing.undecided_reasons[reason])
@@ -1143,6 +1211,36 @@ module biobio_sam_tb;
     else
       $display("BENCH FAIL %0d errors in test %s", errors, test_name);
     $finish;
+  endtask
+
+  // SYNCHRONIZER MODEL CHECK
+  // An error response with nothing ahead shows six cycles after e0. One
+  // sent at an edge that resolves late shows nine cycles after its accept
+  // edge with the model in the build and eight without it, as in a run on
+  // a netlist. The bench then takes every flit as on time.
+  task automatic check_sync_model();
+    flit_record record;
+    int unsigned id;
+    int shown;
+    if (sync_late_percent == 0)
+      return;
+    late_pending = 1'b1;
+    id = push_request(52'(random.word()));
+    wait_accepted(id, record);
+    wait_state(record, STATE_DONE, 60, "synchronizer model check");
+    if (record == null || record.state != STATE_DONE)
+      return;
+    shown = int'(record.output_cycle - record.accept_cycle);
+    if (shown == SYNCHRONIZER_EDGES + 1 + 6) begin
+      sync_model_active = 1'b1;
+      $display("bench: synchronizer model resolves %0d%% of the pointer changes a cycle late", sync_late_percent);
+    end else if (shown == SYNCHRONIZER_EDGES + 6) begin
+      $display("bench: the synchronizer's simulation model is not in this build, every flit resolves on time");
+    end else begin
+      fail($sformatf("synchronizer model check: error response shown %0d cycles after its accept edge, expected %0d or %0d",
+                     shown, SYNCHRONIZER_EDGES + 6, SYNCHRONIZER_EDGES + 7));
+    end
+    wait_drain(20);
   endtask
 
   // REGION COUNT
@@ -1304,13 +1402,14 @@ module biobio_sam_tb;
 
     // Every other target drains its list alone the same way, for a short
     // window, while its own requests keep arriving
-    for (int t = 0; t <= last_direct_target(); t++) begin
+    for (int t = 0; t < 64; t++) begin
       int window;
       int sent;
       int dry;
       longint last;
       if (t == 4)
         continue;
+      reach_target(t);
       mesh.hold_credit[t] = 1'b1;
       for (int n = 0; n < 90; n++)
         void'(push_request(address_for_target(t)));
@@ -1336,6 +1435,7 @@ module biobio_sam_tb;
       replace_agent_queue();
       wait_drain(10, 4000);
     end
+    restore_last_region();
   endtask
 
   // LATENCY
@@ -1380,53 +1480,231 @@ module biobio_sam_tb;
     return item != null && item.found && item.credit_class == CLASS_CREDITED;
   endfunction
 
-  // R7 window on one target of limit 2: A's retry and grant arrive two
-  // cycles after B's e0, so that A enters the empty R[t] in B's decision
-  // cycle (e0+4) and B finds a credit with one request in R[t]. B goes to
-  // the credited queue and leaves right behind A's re-send, at e0+9. From
-  // W[t] it would be picked at e0+6 at the earliest and leave at e0+10.
-  task automatic retry_window(int target, output int latency);
+  // R7 window on one target of limit 2: A's retry and grant arrive at B's
+  // e0 + offset. At offset 0 A is picked in e0+2, two cycles before B's
+  // decision, so B finds the grant's credit and leaves right behind A within
+  // the limit. At offset 2 A reaches R[t] in B's decision cycle, so B joins
+  // W[t] and leaves after A's re-send, with no bound.
+  // With `paired` B shows together with a request P just before it, so S1
+  // takes B a cycle late and B's decision falls in e0+5. B then joins W[t]
+  // at offsets 2 (A picked in the cycle before the decision) and 3 (A
+  // reaches R[t] in the decision cycle), and finds a credit at the others.
+  task automatic retry_window(int target, int offset, output int latency, input bit paired = 1'b0);
     flit_record first;
     flit_record second;
+    flit_record previous;
     int unsigned id;
-    longint e0;
     longint resend;
+    bit credited;
     latency = -1;
+    credited = paired ? offset <= 1 || offset >= 4 : offset <= 0 || offset >= 3;
     mesh.manual[target] = 1'b1;
     id = push_request(address_for_target(target));
     wait_accepted(id, first);
     wait_state(first, STATE_SENT, 100, "retry window first send");
     wait_cycles(6);
     trigger_record = first;
-    trigger_offset = 2;
-    trigger_id = push_request(address_for_target(target), 1'b1);
+    trigger_offset = offset;
+    if (paired) begin
+      pair_pending = 1'b1;
+      id = push_request(direct_address(60));
+    end
+    trigger_id = push_request(address_for_target(target), credited);
     wait_accepted(trigger_id, second);
     if (first == null || second == null)
       return;
-    e0 = second.accept_cycle + SYNCHRONIZER_EDGES;
+    if (paired) begin
+      previous = by_id[id];
+      if (previous.e0 != second.e0 || !previous.late || second.late)
+        fail($sformatf("bench: retry window of target %0d, id %0d (e0 %0d, late %0d) and id %0d (e0 %0d, late %0d) do not show together",
+                       target, previous.id, previous.e0, previous.late, second.id, second.e0, second.late));
+    end
     wait_state(first, STATE_RETRIED, 40, "retry window retry");
     timing.probe_resend(first);
-    if (first.retry_cycle != e0 + 2 || last_credit_cycle[target] != first.retry_cycle)
+    if (first.retry_cycle != second.e0 + offset || last_credit_cycle[target] != first.retry_cycle)
       fail($sformatf("bench: retry window of target %0d, retry at %0d and grant at %0d, intended at %0d",
-                     target, first.retry_cycle, last_credit_cycle[target], e0 + 2));
+                     target, first.retry_cycle, last_credit_cycle[target], second.e0 + offset));
     wait_state(first, STATE_SENT, 40, "retry window re-send");
     resend = last_resend_cycle;
-    wait_state(second, STATE_SENT, 40, "retry window request");
-    if (second.state == STATE_SENT) begin
-      if (!found_credit(second))
-        fail($sformatf("bench: retry window of target %0d, id %0d not judged as finding a credit", target, second.id));
-      if (second.output_cycle - e0 > REQUEST_LATENCY_LIMIT)
-        fail($sformatf("retry window of target %0d: id %0d left %0d cycles after e0 %0d, limit %0d",
-                       target, second.id, second.output_cycle - e0, e0, REQUEST_LATENCY_LIMIT));
-      if (second.output_cycle <= resend)
-        fail($sformatf("retry window of target %0d: id %0d left in cycle %0d, not after the re-send of id %0d in cycle %0d",
-                       target, second.id, second.output_cycle, first.id, resend));
-      latency = int'(second.output_cycle - e0);
+    if (credited) begin
+      wait_state(second, STATE_SENT, 40, "retry window request");
+    end else begin
+      // a send from W needs the credit that A's accept returns
+      wait_cycles(8);
+      accept_and_return(first, target, 2);
+      wait_state(second, STATE_SENT, 60, "retry window request from W");
     end
-    accept_and_return(first, target, 2);
+    // the model judges a decision four cycles after it
+    wait_cycles(6);
+    if (second.state == STATE_SENT) begin
+      if (found_credit(second) != credited)
+        fail($sformatf("bench: retry window of target %0d at offset %0d, id %0d judged as %s", target, offset, second.id,
+                       found_credit(second) ? "finding a credit" : {"joining W[t]: ", timing.lookup(second).reason}));
+      if (credited && second.output_cycle - second.e0 > REQUEST_LATENCY_LIMIT)
+        fail($sformatf("retry window of target %0d: id %0d left %0d cycles after e0 %0d, limit %0d",
+                       target, second.id, second.output_cycle - second.e0, second.e0, REQUEST_LATENCY_LIMIT));
+      // once B commits before A reaches R[t] their order is free
+      if (offset <= (paired ? 3 : 2) && second.output_cycle <= resend)
+        fail($sformatf("retry window of target %0d at offset %0d: id %0d left in cycle %0d, not after the re-send of id %0d in cycle %0d",
+                       target, offset, second.id, second.output_cycle, first.id, resend));
+      latency = int'(second.output_cycle - second.e0);
+    end
+    if (credited)
+      accept_and_return(first, target, 2);
     accept_and_return(second, target, 3);
     wait_drain(10);
     mesh.manual[target] = 1'b0;
+  endtask
+
+  // DUE ORDER
+  // Target 0 (limit 2) has its retry in cycle p with its credit in hand.
+  // Targets 10, 1, 2 and on to `last` (limit 1) each hold one retried
+  // request and get their grants in p+1, p+2 and so on. Re-sends must be
+  // picked in the order in which they can first go (0, 10, 1, 2 ...), so
+  // target 10's re-send, due in p+1, shows six cycles after its grant. A
+  // round robin by target puts it behind every lower target. Up to target
+  // 2 the traffic condition holds and every re-send is a probe.
+  task automatic due_order_case(int last);
+    flit_record held[$];
+    flit_record first;
+    int order[$];
+    int unsigned id;
+    longint p;
+    bit condition;
+    condition = last <= 2;
+    order.push_back(10);
+    for (int t = 1; t <= last; t++)
+      order.push_back(t);
+    push_write(target_address(0), target_value(node_of(0), 2));
+    foreach (order[i])
+      push_write(target_address(order[i]), target_value(node_of(order[i]), 1));
+    wait_drain(20);
+    mesh.manual[0] = 1'b1;
+    foreach (order[i]) begin
+      mesh.manual[order[i]] = 1'b1;
+      id = push_request(address_for_target(order[i]));
+      wait_accepted(id, first);
+      wait_state(first, STATE_SENT, 100, "due order first send");
+      mesh.add_response(first, 1'b1, mesh_cycle + 2);
+      wait_state(first, STATE_RETRIED, 100, "due order retry");
+      held.push_back(first);
+    end
+    id = push_request(address_for_target(0));
+    wait_accepted(id, first);
+    wait_state(first, STATE_SENT, 100, "due order first send of target 0");
+    wait_cycles(8);
+    p = mesh_cycle + 3;
+    mesh.add_response(first, 1'b1, p);
+    foreach (order[i])
+      mesh.add_credit(order[i], p + 1 + i, 1'b1);
+    wait_state(first, STATE_RETRIED, 20, "due order retry of target 0");
+    if (condition) begin
+      timing.probe_resend(first);
+      foreach (held[i])
+        timing.probe_resend(held[i]);
+    end
+    held.push_front(first);
+    resend_log.delete();
+    resend_log_cycle.delete();
+    foreach (held[i])
+      wait_state(held[i], STATE_SENT, 60, "due order re-send");
+    if (resend_log.size() != held.size()) begin
+      fail($sformatf("due order case up to target %0d: %0d re-sends seen, expected %0d", last, resend_log.size(), held.size()));
+    end else begin
+      foreach (held[i])
+        if (resend_log[i] != held[i] || resend_log_cycle[i] != p + 6 + i)
+          fail($sformatf("due order case up to target %0d: re-send %0d shows target %0d in cycle %0d, expected target %0d in cycle %0d",
+                         last, i, resend_log[i].target, resend_log_cycle[i], held[i].target, p + 6 + i));
+    end
+    foreach (resend_log[i])
+      if (resend_log[i] == held[1])
+        $display("bench: due order up to target %0d, target 10 re-sent %0d cycles after its grant", last, resend_log_cycle[i] - (p + 1));
+    // target 0 spent the credit in hand, and the mesh grants its retry late
+    mesh.add_credit(0, mesh_cycle + 1, 1'b1);
+    foreach (held[i]) begin
+      accept_and_return(held[i], held[i].target, 2 + i);
+      mesh.manual[held[i].target] = 1'b0;
+    end
+    wait_drain(20);
+  endtask
+
+  // RESPONSE AGE
+  // A credited request X, free to go, then a configuration read R right
+  // behind it, while `run` granted re-sends fill the egress from X's
+  // earliest cycle on. When the re-sends end X leaves first, unless R has
+  // by then waited 12 cycles at the head of the response queue. The latency
+  // model holds every response to that rule.
+  task automatic response_age_case(int run);
+    flit_record held[$];
+    flit_record first;
+    flit_record request;
+    int unsigned id;
+    trigger_grant_targets.delete();
+    for (int i = 0; i < run; i++) begin
+      mesh.manual[48 + i] = 1'b1;
+      retried_waiting(48 + i, first);
+      held.push_back(first);
+      trigger_grant_targets.push_back(48 + i);
+    end
+    wait_cycles(4);
+    trigger_offset = 1;
+    trigger_grants_id = push_request(direct_address(62));
+    push_read(ADDRESS_STATUS);
+    wait_accepted(trigger_grants_id, request);
+    foreach (held[i])
+      wait_state(held[i], STATE_SENT, 60, "response age re-send");
+    wait_state(request, STATE_SENT, 60, "response age request");
+    wait_cycles(4);
+    $display("bench: response age with %0d re-sends ahead, request shown %0d cycles after e0, last re-send %0d",
+             run, request.output_cycle - request.e0, last_resend_cycle - request.e0);
+    foreach (held[i]) begin
+      accept_and_return(held[i], held[i].target, 2 + i);
+      mesh.manual[held[i].target] = 1'b0;
+    end
+    wait_drain(20);
+  endtask
+
+  // S1 BACKLOG
+  // P resolves late and B, accepted at the next agent edge, on time, so both
+  // show in one cycle (e0) and S1 takes B at e0+2. Granted re-sends of
+  // targets 56 and 57 get their earliest cycles in e0+6 and e0+6+gap. With
+  // gap 2 the window from e0+6 holds P, B and both re-sends in three cycles,
+  // the edge of the traffic condition, and B leaves in e0+9.
+  task automatic backlog_case(int gap, int expected);
+    flit_record waiting[2];
+    flit_record previous;
+    flit_record request;
+    int unsigned id;
+    for (int i = 0; i < 2; i++) begin
+      mesh.manual[56 + i] = 1'b1;
+      retried_waiting(56 + i, waiting[i]);
+      timing.probe_resend(waiting[i]);
+    end
+    wait_cycles(4);
+    trigger_grant_targets.delete();
+    trigger_grant_targets.push_back(56);
+    trigger_offset = 1;
+    pair_pending = 1'b1;
+    id = push_request(direct_address(60), 1'b1);
+    trigger_grants_id = push_request(direct_address(61), 1'b1);
+    wait_accepted(trigger_grants_id, request);
+    previous = by_id[id];
+    mesh.add_credit(57, request.e0 + 1 + gap, 1'b1);
+    foreach (waiting[i])
+      wait_state(waiting[i], STATE_SENT, 40, "backlog case re-send");
+    wait_state(request, STATE_SENT, 40, "backlog case request");
+    if (previous.e0 != request.e0 || !previous.late || request.late)
+      fail($sformatf("bench: backlog case, id %0d (e0 %0d) and id %0d (e0 %0d) do not show together",
+                     previous.id, previous.e0, request.id, request.e0));
+    else if (request.output_cycle - request.e0 != expected)
+      fail($sformatf("backlog case with re-sends %0d cycles apart: id %0d shown %0d cycles after e0, expected %0d",
+                     gap, request.id, request.output_cycle - request.e0, expected));
+    $display("bench: S1 backlog with re-sends %0d apart, request shown %0d cycles after e0", gap, request.output_cycle - request.e0);
+    for (int i = 0; i < 2; i++) begin
+      accept_and_return(waiting[i], 56 + i, 2 + i);
+      mesh.manual[56 + i] = 1'b0;
+    end
+    wait_drain(20);
   endtask
 
   task automatic test_latency();
@@ -1486,40 +1764,11 @@ module biobio_sam_tb;
 
     // R7 window: A's retry and its grant arrive together, -1 to 6 cycles
     // after B's synchronizer output (e0), with C[62] = 1 and empty lists.
-    // B finds a credit at every offset and leaves within the limit, and
-    // after A's re-send when A was picked in B's decision cycle or up to two
-    // cycles before.
+    // B finds a credit at every offset but 1 and 2, where A's re-send was
+    // picked in the cycle before B's decision or A reaches R[t] in it.
     for (int offset = -1; offset <= 6; offset++) begin
-      id = push_request(direct_address(62));
-      wait_accepted(id, first);
-      wait_state(first, STATE_SENT, 100, "R7 window first send");
-      wait_cycles(6);
-      trigger_record = first;
-      trigger_offset = offset;
-      trigger_id = push_request(direct_address(62), 1'b1);
-      wait_accepted(trigger_id, second);
-      wait_state(first, STATE_RETRIED, 40, "R7 window retry");
-      timing.probe_resend(first);
-      if (first.retry_cycle - (second.accept_cycle + SYNCHRONIZER_EDGES) != offset
-          || last_credit_cycle[62] != first.retry_cycle)
-        fail($sformatf("bench: R7 window retry at %0d and grant at %0d, intended %0d after e0 %0d",
-                       first.retry_cycle, last_credit_cycle[62], offset, second.accept_cycle + SYNCHRONIZER_EDGES));
-      wait_state(first, STATE_SENT, 40, "R7 window re-send");
-      pick = last_resend_cycle - 4;
-      wait_state(second, STATE_SENT, 40, "R7 window request");
-      wait_cycles(6);
-      $display("bench: R7 window offset %0d, re-send picked %0d cycles after e0, request latency %0d",
-               offset, pick - (second.accept_cycle + SYNCHRONIZER_EDGES),
-               second.output_cycle - (second.accept_cycle + SYNCHRONIZER_EDGES));
-      if (offset >= 0 && offset <= 2 && !found_credit(second))
-        fail($sformatf("bench: R7 window offset %0d, id %0d not judged as finding a credit", offset, second.id));
-      if (pick >= second.accept_cycle + SYNCHRONIZER_EDGES + 2 && pick <= second.accept_cycle + SYNCHRONIZER_EDGES + 4
-          && second.output_cycle < last_resend_cycle)
-        fail($sformatf("id %0d left in cycle %0d ahead of the re-send of id %0d in cycle %0d, picked up to two cycles before its decision",
-                       second.id, second.output_cycle, first.id, last_resend_cycle));
-      accept_and_return(first, 62, 2);
-      accept_and_return(second, 62, 3);
-      wait_drain(20);
+      retry_window(62, offset, latency);
+      $display("bench: R7 window offset %0d, request latency %0d", offset, latency);
     end
 
     // limit 1: a request behind a retried one waits for the second credit
@@ -1601,6 +1850,28 @@ module biobio_sam_tb;
     for (int t = 56; t < 63; t++)
       mesh.manual[t] = 1'b0;
 
+    due_order_case(2);
+    due_order_case(9);
+
+    // Flits that show together need the synchronizer model, which a run on
+    // a netlist does not have
+    if (sync_model_active) begin
+      for (int offset = -1; offset <= 4; offset++) begin
+        retry_window(62, offset, latency, 1'b1);
+        $display("bench: R7 window offset %0d behind a flit that showed in the same cycle, request latency %0d", offset, latency);
+      end
+      backlog_case(2, 9);
+      backlog_case(3, 8);
+    end else begin
+      $display("bench: no synchronizer model, so no flits show together and the S1 backlog cases are left out");
+    end
+    for (int t = 48; t < 62; t++)
+      push_write(target_address(t), target_value(node_of(t), 1));
+    push_write(target_address(62), target_value(node_of(62), 4));
+    wait_drain(20);
+    for (int run = 8; run <= 14; run++)
+      response_age_case(run);
+
     // The R7 window at the append's offset on every target. Targets that
     // the standard map leaves out are reached through the last direct region.
     for (int t = 0; t < 64; t++)
@@ -1609,21 +1880,16 @@ module biobio_sam_tb;
     fastest = REQUEST_LATENCY_LIMIT;
     slowest = 0;
     for (int t = 0; t < 64; t++) begin
-      if (t > last_direct_target()) begin
-        push_write(region_control_address(direct_regions()), region_control_value(1'b1, 1'b0, t));
-        wait_drain(20);
-      end
-      retry_window(t, latency);
+      reach_target(t);
+      retry_window(t, 0, latency);
       if (latency >= 0 && latency < fastest)
         fastest = latency;
       if (latency > slowest)
         slowest = latency;
+      retry_window(t, 2, latency);
     end
-    if (last_direct_target() < 63) begin
-      push_write(region_control_address(direct_regions()), region_control_value(1'b1, 1'b0, last_direct_target()));
-      wait_drain(20);
-    end
-    $display("bench: retry window on targets 0 to 63, request latency %0d to %0d", fastest, slowest);
+    restore_last_region();
+    $display("bench: retry window on targets 0 to 63, credited request latency %0d to %0d", fastest, slowest);
   endtask
 
   // BOUNDS
@@ -1662,25 +1928,28 @@ module biobio_sam_tb;
       mesh.hold_credit[t] = 1'b0;
 
     // The R7 window behind the round robin: A (target 57, limit 3) is
-    // retried with its grant 0 to 3 cycles after B's e0, so that A enters
-    // R[57] up to B's decision. B finds a credit with one request in R[57]
-    // and must not fall back to W[57], where the round robin would hold it.
+    // retried with its grant -1 to 3 cycles after B's e0. At offsets -1 and
+    // 3 B finds a credit and must not wait for the round robin. Nearer to
+    // B's decision A's re-send is picked in the cycle before it, or A
+    // reaches R[57] in it, so B joins W[57] and takes its turn. Retries of
+    // the round robin's own sends can put a re-send ahead of A in the due
+    // queue, which moves A's pick a cycle later at offset 0.
     mesh.manual[57] = 1'b1;
-    for (int offset = 0; offset <= 3; offset++) begin
+    for (int offset = -1; offset <= 3; offset++) begin
       id = push_request_front(direct_address(57));
       wait_accepted(id, first);
       wait_state(first, STATE_SENT, 100, "R7 window first send behind the round robin");
       trigger_record = first;
       trigger_offset = offset;
-      trigger_id = push_request_front(direct_address(57), 1'b1);
+      trigger_id = push_request_front(direct_address(57), offset == -1 || offset == 3);
       wait_accepted(trigger_id, second);
       wait_state(first, STATE_RETRIED, 40, "R7 window retry behind the round robin");
       timing.probe_resend(first);
       wait_state(first, STATE_SENT, 40, "R7 window re-send behind the round robin");
-      wait_state(second, STATE_SENT, 40, "R7 window request behind the round robin");
+      wait_state(second, STATE_SENT, 200, "R7 window request behind the round robin");
       $display("bench: R7 window behind the round robin, offset %0d, re-send %0d and request %0d cycles after e0",
-               offset, last_resend_cycle - (second.accept_cycle + SYNCHRONIZER_EDGES),
-               second.output_cycle - (second.accept_cycle + SYNCHRONIZER_EDGES));
+               offset, last_resend_cycle - (second.e0),
+               second.output_cycle - (second.e0));
       accept_and_return(first, 57, 2);
       accept_and_return(second, 57, 3);
       wait_cycles(4);
@@ -1734,8 +2003,11 @@ module biobio_sam_tb;
     wait_drain(40, 30000);
 
     // Sustained ingress of credited requests while sends to targets 48 to
-    // 55 are retried so that their re-sends become due five cycles apart.
-    // Targets 52 to 55 (limit 1) take their due cycle from the grant.
+    // 55 are retried so that the earliest cycles of their re-sends lie five
+    // cycles apart. A source that never pauses leaves every fifth cycle
+    // (4 modulo 5) without the earliest cycle of a flit, and the re-sends
+    // fill exactly those, the edge of the traffic condition. Targets 52 to
+    // 55 (limit 1) take their due cycle from the grant.
     for (int t = 48; t < 56; t++)
       push_write(target_address(t), target_value(node_of(t), t < 52 ? 15 : 1));
     wait_drain();
@@ -1744,6 +2016,7 @@ module biobio_sam_tb;
       mesh.pace_grant[t] = t >= 52;
     end
     mesh.pace_again_percent = 50;
+    mesh.pace_phase = 4;
     mesh.response_delay_max = 3;
     mesh.credit_delay_max = 4;
     for (int n = 0; n < 1200; n++) begin
@@ -1759,14 +2032,15 @@ module biobio_sam_tb;
     wait_agent_empty();
     ingress_measure = 1'b0;
     wait_drain(40, 30000);
-    $display("bench: %0d paced re-sends due exactly five cycles after the previous one", mesh.pace_count);
+    $display("bench: %0d paced re-sends with their earliest cycle exactly five cycles after the previous one", mesh.pace_count);
     if (mesh.pace_count < 150)
-      fail($sformatf("bench: only %0d re-sends due exactly five cycles apart", mesh.pace_count));
+      fail($sformatf("bench: only %0d re-sends with earliest cycles exactly five cycles apart", mesh.pace_count));
     if (ingress_accepted != ingress_cycles)
       fail($sformatf("%0d flits accepted in %0d agent cycles from a source that never paused",
                      ingress_accepted, ingress_cycles));
     for (int t = 48; t < 56; t++)
       mesh.pace[t] = 1'b0;
+    mesh.pace_phase = -1;
   endtask
 
   // CONFIGURATION
@@ -2127,10 +2401,11 @@ module biobio_sam_tb;
     // and its head is picked in the decision cycle of a third, whose credit
     // comes two cycles after its e0, so that the pop meets the append on a
     // list of two
-    for (int t = 0; t <= last_direct_target(); t++)
+    for (int t = 0; t < 64; t++)
       push_write(target_address(t), target_value(node_of(t), 1));
     wait_drain(10);
-    for (int t = 0; t <= last_direct_target(); t++) begin
+    for (int t = 0; t < 64; t++) begin
+      reach_target(t);
       mesh.manual[t] = 1'b1;
       id = push_request(address_for_target(t));
       wait_accepted(id, first);
@@ -2156,6 +2431,7 @@ module biobio_sam_tb;
       wait_drain(10);
       mesh.manual[t] = 1'b0;
     end
+    restore_last_region();
   endtask
 
   // RETRIES
@@ -2634,6 +2910,12 @@ module biobio_sam_tb;
       seed = 1;
     if (!$value$plusargs("shown_errors=%d", shown_errors))
       shown_errors = 40;
+    if (!$value$plusargs("sync_late=%d", sync_late_percent))
+      sync_late_percent = 0;
+    sync_model_active = 1'b0;
+    pair_pending = 1'b0;
+    late_pending = 1'b0;
+    last_agent_edge = 0.0;
 
     clk_mesh = 1'b0;
     clk_agent = 1'b0;
@@ -2661,6 +2943,7 @@ module biobio_sam_tb;
     trigger_id = 0;
     trigger_read = 1'b0;
     trigger_credit_id = 0;
+    trigger_grants_id = 0;
     fill_percent = 50;
     last_config_accept = -1000;
     mesh_in_reset = 1'b1;
@@ -2734,6 +3017,7 @@ module biobio_sam_tb;
     #(0.5 * agent_period);
     rst_agent_n = 1'b1;
     wait_cycles(10);
+    check_sync_model();
     discover_regions();
 
     case (test_name)

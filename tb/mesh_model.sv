@@ -56,6 +56,8 @@ package biobio_sam_mesh_pkg;
     logic [7:0]   node;
     logic [7:0]   source;
     longint       accept_cycle;  // clk_mesh edges before the accepting clk_agent edge
+    longint       e0;            // cycle in which the synchronized pointer shows it
+    bit           late;          // its pointer change resolved a cycle late
     int           group;
     int           epoch;
     int           state;
@@ -81,6 +83,8 @@ package biobio_sam_mesh_pkg;
       node = '0;
       source = '0;
       accept_cycle = 0;
+      e0 = 0;
+      late = 1'b0;
       group = GROUP_NORMAL;
       epoch = 0;
       state = STATE_PENDING;
@@ -131,10 +135,10 @@ package biobio_sam_mesh_pkg;
     int           credit_delay_max;
 
     // PACED RETRIES
-    // Sends to these targets are retried so that their re-sends become due
-    // exactly pace_cycles apart while any is waiting. A target in pace_grant
-    // has no spare credit, so its grant sets the due cycle. For the others
-    // the retry sets it.
+    // Sends to these targets are retried so that the earliest cycles of
+    // their re-sends lie exactly pace_cycles apart while any is waiting. A
+    // target in pace_grant has no spare credit, so its grant sets the due
+    // cycle. For the others the retry sets it.
     bit           pace[64];
     bit           pace_grant[64];
     int           pace_again_percent;
@@ -142,7 +146,8 @@ package biobio_sam_mesh_pkg;
     flit_record   pace_queue[$];
     longint       pace_ready[$];
     longint       pace_next;
-    longint       pace_last_due;
+    longint       pace_last_earliest;
+    int           pace_phase;         // earliest cycles on this phase, -1 for any
     int           pace_count;
 
     function new(random_source source);
@@ -172,7 +177,8 @@ package biobio_sam_mesh_pkg;
       pace_queue.delete();
       pace_ready.delete();
       pace_next = 0;
-      pace_last_due = -1;
+      pace_last_earliest = -1;
+      pace_phase = -1;
       pace_count = 0;
       for (int t = 0; t < 64; t++) begin
         hold_credit[t] = 1'b0;
@@ -223,21 +229,29 @@ package biobio_sam_mesh_pkg;
       add_credit(record.target, credit_due, retry);
     endfunction
 
-    // The next paced re-send becomes due pace_cycles after the last one at
-    // the earliest. Its retry and grant are placed a few cycles ahead.
+    // The next paced re-send gets its earliest cycle (the later of its
+    // retry + 6 and its grant + 5) pace_cycles after the last one's at the
+    // earliest, and with pace_phase set on that phase modulo pace_cycles.
+    // Its retry and grant are placed a few cycles ahead.
     function void pace_step(longint now);
       longint due;
+      longint earliest;
       int lead;
+      int offset;
       flit_record record;
-      if (pace_queue.size() == 0 || now < pace_next - 6)
+      if (pace_queue.size() == 0 || now < pace_next - 12)
         return;
       record = pace_queue[0];
       lead = pace_grant[record.target] ? random.range(0, 3) : 2;
-      due = pace_next;
+      offset = pace_grant[record.target] && lead > 0 ? 5 : 6;
+      due = pace_next - offset;
       if (due < now + 2 + lead)
         due = now + 2 + lead;
       if (due < pace_ready[0] + lead)
         due = pace_ready[0] + lead;
+      while (pace_phase >= 0 && (due + offset) % pace_cycles != pace_phase)
+        due++;
+      earliest = due + offset;
       void'(pace_queue.pop_front());
       void'(pace_ready.pop_front());
       // the grant with or after the retry for pace_grant targets, else
@@ -249,10 +263,10 @@ package biobio_sam_mesh_pkg;
         add_response(record, 1'b1, due, 1'b1);
         add_credit(record.target, due - random.range(0, lead), 1'b1, 1'b1);
       end
-      if (pace_last_due >= 0 && due - pace_last_due == pace_cycles)
+      if (pace_last_earliest >= 0 && earliest - pace_last_earliest == pace_cycles)
         pace_count++;
-      pace_last_due = due;
-      pace_next = due + pace_cycles;
+      pace_last_earliest = earliest;
+      pace_next = earliest + pace_cycles;
     endfunction
 
     // earliest due response whose slot bank is not held, paced ones first
