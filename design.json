@@ -46,6 +46,7 @@
   "bench": {
     "top": "biobio_sam_tb",
     "files": [
+      "tb/sync_cell_late_model.sv",
       "tb/ref_model.sv",
       "tb/mesh_model.sv",
       "tb/latency_model.sv",
@@ -53,6 +54,7 @@
     ],
     "inc": [],
     "data": [],
+    "defines": ["SYNC_CELL_LATE_MODEL"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

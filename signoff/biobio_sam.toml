@@ -27,11 +27,6 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram7_128x64"
 model = ["rtl/sim/fakeram7_128x64.sv"]
 
-# Synchronizers in simulation: the first flop resolves a cycle late for the
-# pointer changes that +sync_late=N picks, and never without it
-[sim]
-models = ["rtl/sim/sync_cell.sv"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -393,7 +393,7 @@ module biobio_sam_tb;
     record.group = GROUP_NORMAL;
     record.source = flit[119:112];
     record.state = STATE_PENDING;
-    record.late = sync_model_active && sync_resolves_late(longint'($realtime * 1000.0));
+    record.late = sync_model_active && sync_resolves_late(longint'(last_agent_edge * 1000.0));
     record.e0 = edge_cycle + SYNCHRONIZER_EDGES + record.late;
     if (mesh_in_reset)
       accepted_in_mesh_reset++;
@@ -1846,6 +1846,25 @@ module biobio_sam_tb;
         end
         wait_drain(10);
       end
+    end
+
+    // Three grants in consecutive cycles on an idle ingress. The traffic
+    // condition allows them, so the request behind them is a probe too.
+    for (int delay = 0; delay <= 12; delay++) begin
+      for (int i = 0; i < 3; i++)
+        retried_waiting(56 + i, run[i]);
+      base = mesh_cycle + 12;
+      for (int i = 0; i < 3; i++) begin
+        timing.probe_resend(run[i]);
+        mesh.add_credit(56 + i, base + i, 1'b1);
+      end
+      wait_cycles(delay);
+      id = push_request(hashed_address(), 1'b1);
+      for (int i = 0; i < 3; i++) begin
+        wait_state(run[i], STATE_SENT, 60, "granted re-send of three in a row");
+        accept_and_return(run[i], 56 + i, 2);
+      end
+      wait_drain(10);
     end
     for (int t = 56; t < 63; t++)
       mesh.manual[t] = 1'b0;

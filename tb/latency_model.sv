@@ -724,6 +724,11 @@ package biobio_sam_latency_pkg;
           settle_unknown(y, y.retry, y.pick, "the credits seen do not cover the commitments before its pick");
           continue;
         end
+        // The due queue picks a re-send in every cycle in which it holds
+        // one, so a credit that would have let this re-send go before a
+        // cycle without any re-send pick is not the one it spent
+        while (earlier < final_index && idle_while_pickable(y, credits[earlier]))
+          earlier++;
         y.due_low = credits[earlier] > y.retry ? credits[earlier] : y.retry;
         y.due_high = credits[final_index] > y.retry ? credits[final_index] : y.retry;
         y.earliest_low = credits[earlier] + 5 > y.retry + 6 ? credits[earlier] + 5 : y.retry + 6;
@@ -741,6 +746,15 @@ package biobio_sam_latency_pkg;
       // not re-sent before the segment ends
       foreach (pending_resend[target][n])
         settle_unknown(pending_resend[target][n], pending_resend[target][n].retry, last + 16, "not re-sent");
+    endfunction
+
+    function bit idle_while_pickable(model_resend y, longint credit);
+      longint pickable;
+      pickable = credit + 1 > y.retry + 2 ? credit + 1 : y.retry + 2;
+      for (longint c = pickable; c < y.pick; c++)
+        if (!resend_picks.exists(c))
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function void settle_unknown(model_resend y, longint low, longint high, string reason);

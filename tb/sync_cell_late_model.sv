@@ -1,18 +1,17 @@
-// Simulation model of the two-flop synchronizer whose first flop can resolve a cycle late.
-module sync_cell #(
-  parameter int               WIDTH       = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+`timescale 1ns/1ps
+module sync_cell_late_model #(
+  parameter int WIDTH = 1
 ) (
   input  logic             clk,
   input  logic             reset,
   input  logic [WIDTH-1:0] data_in,
-  output logic [WIDTH-1:0] data_out
+  input  logic [WIDTH-1:0] first_stage,
+  output logic [WIDTH-1:0] capture       // what the first flop takes at the next edge
 );
 
-  logic [WIDTH-1:0] first_stage;
   logic [WIDTH-1:0] held;
+  logic [WIDTH-1:0] late;       // the last change of this bit resolves late
   logic [WIDTH-1:0] previous;
-  longint           changed_ps [WIDTH];
   int               late_percent;
   int               seed;
 
@@ -31,37 +30,30 @@ module sync_cell #(
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     previous = '0;
-    for (int b = 0; b < WIDTH; b++)
-      changed_ps[b] = -1;
+    late = '0;
   end
 
-  // CHANGE TIMES
+  // CHOICE AT EACH CHANGE
+  // The time goes through a real variable, since a cast of $realtime in an
+  // integer expression can lose the fraction of a nanosecond
   always @(data_in) begin
+    real now_ns;
+    now_ns = $realtime;
     for (int b = 0; b < WIDTH; b++)
       if (data_in[b] !== previous[b])
-        changed_ps[b] = longint'($realtime * 1000.0);
+        late[b] = late_percent > 0 && resolves_late(longint'(now_ns * 1000.0));
     previous = data_in;
   end
 
-  // STAGES
   // A late bit keeps its old value at the first capturing edge and takes
   // the new one at the next
+  assign capture = data_in ^ ((data_in ^ first_stage) & late & ~held);
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      first_stage <= RESET_VALUE;
-      data_out    <= RESET_VALUE;
-      held        <= '0;
-    end else begin
-      for (int b = 0; b < WIDTH; b++) begin
-        if (data_in[b] !== first_stage[b] && !held[b] && late_percent > 0 && resolves_late(changed_ps[b])) begin
-          held[b] <= 1'b1;
-        end else begin
-          first_stage[b] <= data_in[b];
-          held[b]        <= 1'b0;
-        end
-      end
-      data_out <= first_stage;
-    end
+    if (reset)
+      held <= '0;
+    else
+      held <= capture ^ data_in;
   end
 
 endmodule
