@@ -1085,7 +1085,12 @@ first global placement, so scan_in and scan_out have no function in the
 RTL.
 
 The testbench runs are these. The random run is repeated with seeds 1 to
-3 (+seed=N).
+3 (+seed=N). With +sync_late=N the testbench is built with the
+synchronizer's simulation model (define SYNC_CELL_LATE_MODEL), whose first
+flop keeps its old value for one more edge after about N percent of the
+pointer changes, chosen from the change time and the seed. The testbench
+makes the same choice, so it knows each flit's e0. Synthesis never sets
+the define.
 
 .. list-table::
    :header-rows: 1
@@ -1096,31 +1101,35 @@ The testbench runs are these. The random run is repeated with seeds 1 to
    * - +test=workload
      - sustained traffic from a source that never pauses, printing ingress
        and egress throughput and giving the activity for power
-   * - +test=latency
+   * - +test=latency +sync_late=20
      - credited requests alone and back to back, granted re-sends, the R7
        window at every offset from -1 to 6 cycles after e0, requests right
        behind configuration writes and reads, a request behind a run of
-       one to four granted re-sends due five cycles apart, and the R7
-       window on each of the 64 targets at limit 2, with the retry
-       entering R[t] in the request's decision cycle (offset 2)
+       one to four granted re-sends five cycles apart or three in
+       consecutive cycles, re-sends of targets 0, 10, 1, 2 (and
+       on to 9) that fall due one a cycle and must go in that order, a
+       configuration read behind an older credited request while 8 to 14
+       re-sends fill the egress, the R7 window and two credited requests
+       behind a flit that showed in the same cycle (S1 backlog), and the
+       R7 window at offsets 0 and 2 on each of the 64 targets
    * - +test=bounds
      - both bounds at the edge of the traffic condition: credited requests
        behind a dequeue round robin over eight lists, the R7 window behind
        that round robin, a granted re-send beside a list that drains in
        every cycle while a read reply waits, and 1,200 flits from a source
-       that never pauses while the mesh makes re-sends due exactly five
-       cycles apart
+       that never pauses while the mesh places one re-send's earliest
+       cycle in every cycle that the stream leaves free
    * - +test=one_target
      - one list drained at one flit per cycle while its own requests keep
-       arriving, 500 cycles on target 4 and 20 cycles on every other
-       target that a region reaches
+       arriving, 500 cycles on target 4 and 20 cycles on each of the other
+       63 targets
    * - +test=config
      - register map, refused writes, regions and slice count reprogrammed
        under traffic, region misses
    * - +test=credits
      - credit limits, back-to-back requests to one target, request buffer
        filled to exactly 512 entries, pop and append on a one-entry W[t]
-       and R[t], and on a two-entry W[t] of every target
+       and R[t], and on a two-entry W[t] of each of the 64 targets
    * - +test=retry
      - retries, re-send order, a retry and a grant for one target in
        either order and in one cycle, two credits racing one retry, retry
@@ -1130,42 +1139,67 @@ The testbench runs are these. The random run is repeated with seeds 1 to
        each reset, configuration read back after a mesh reset
    * - +test=passthrough
      - fill bus delay of exactly two edges, across resets
-   * - +test=random
+   * - +test=random +sync_late=25
      - random traffic, configuration and mesh returns, checked against the
        reference model
+
+Targets that no region of the standard map reaches (63 with 16 regions)
+are reached by pointing the last direct region at them for their case.
 
 Every run times each request that finds a credit and each re-send. The
 bench decides from the port events alone, by the rules of the Biobio-SAM
 interface (sections Credits and retries, and Latency and throughput
 figures), whether a request finds a credit, when a re-send is due and
-whether the traffic condition holds. A decision in cycle d is judged in
-d+4, when a re-send picked in d shows at the egress. Each target's credits
-are paired with its commitments oldest first. A send from W is picked in a
+whether the traffic condition holds. S1 takes one flit per cycle, so a
+flit's decision is three cycles after the later of e0+1 and the S1 cycle
+of the flit before it plus one. A decision in cycle d is judged in d+4,
+when a re-send picked in d shows at the egress. Each target's credits are
+paired with its commitments oldest first. A send from W is picked in a
 window that the ports bound (from its decision + 2 to its injection - 4,
-never while R[t] holds a request, in W[t] order), and where the pairing
-depends on where in that window it falls, the re-send is timed from both
-ends of its due range. A request
-is held to 9 cycles and a re-send to 7 whenever the condition holds over
-its lifetime, which reaches back over every re-send and credited request
-still waiting ahead of it. FIGURE request_latency_cycles and
-resend_latency_cycles give the worst of the run's timed ones.
+never in a cycle with a re-send pick, never while R[t] holds a request,
+in W[t] order). Where the pairing depends on where in that window the
+pick falls, the re-send's due cycle is a range. A credit that would have
+let the re-send go before a cycle without any re-send pick is dropped
+from the range, since the due queue picks in every cycle in which it
+holds an entry. The re-send is timed from both ends of what is left, and
+each must meet the bound.
 
-Where the port events do not decide a case, the bench counts it by reason
-and prints the counts instead of timing it:
+The bench judges the condition as the interface states it. It gives every
+flit of the request stream its earliest cycle five cycles after its S1
+cycle, and every re-send the later of its retry + 6 and its credit + 5,
+and it checks every window inside a send's lifetime. The lifetime runs
+from the send's earliest cycle back over every flit that was still waiting
+then (for a re-send only other re-sends, for a request also credited
+requests and responses) up to the cycle in which the send shows. A
+re-send whose earliest cycle is a range is tried at every place in its
+range, up to 256 placements. A request is held to 9 cycles and a re-send
+to 7 whenever the condition holds. A request also needs admission not to
+wait over the 48 cycles before its decision (W within four of 508, or
+more than eight responses from S1 on, by the upper count) and a free
+retry row in each bank. Re-sends are timed whatever admission and the
+banks do.
 
-- admission may have waited in the 48 cycles before the decision, so the
-  decision cycle is not known (W within four of 508, or more than eight
-  responses from S1 on by the upper count);
-- the credited queue may have been full;
-- an earlier request of the same target is undecided and still waiting;
-- a retry bank is within four slots of full by the port's events;
-- a send from W may have spent the re-send's credit, so its due cycle is
-  a range that straddles the bound;
-- a request of the target was committed in the re-send's pick cycle, or
-  another re-send's due cycle within the condition's window is a range.
+The bench also checks these rules in every run:
 
-A probe, a request or re-send that a test means to be timed, fails the run
-when it goes untimed, so no directed case passes by leaving the condition.
+- Re-sends are picked in the order in which they can first be picked
+  (the later of the retry + 2 and the credit + 1), the retry's before the
+  grant's within a cycle, for every pair whose credit is known.
+- Within the condition the credited queue holds at most two requests, and
+  a request that meets the other rules never finds it full.
+- A response passes an older credited request only after 12 cycles at the
+  head of the response queue, which it heads from the cycle after its
+  decision or from the cycle in which the response before it showed, and
+  a credited request never passes an older response.
+- No flit shows before its earliest cycle.
+
+What stays untimed is counted by reason and printed: a lifetime that
+touches a reset, a request whose admission may have waited (its decision
+cycle is then not known), a request that may have met a full retry bank,
+and a send whose condition depends on where a ranged earliest cycle falls
+among more placements than are tried or that some placements break. A
+request or re-send that stays untimed although the condition holds over
+its lifetime fails the run, and so does a probe (a request or re-send that
+a test means to be timed) that goes untimed for any reason.
 
 The credit and retry protocol is model-checked in Murphi before its RTL.
 model/message holds the port, the mesh, two targets and two requests, and
