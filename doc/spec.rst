@@ -1133,7 +1133,10 @@ the define.
    * - +test=retry
      - retries, re-send order, a retry and a grant for one target in
        either order and in one cycle, two credits racing one retry, retry
-       buffer and one bank full, a granted re-send under full send load
+       buffer and one bank full, a granted re-send under full send load,
+       and 40 bursts in which a retry and a grant of different targets
+       fall due in each of eight cycles, so that the due queue's tail goes
+       twice round its 256 entries with a backlog behind it
    * - +test=resets
      - each reset alone in mid-traffic, an access in the first cycle after
        each reset, configuration read back after a mesh reset

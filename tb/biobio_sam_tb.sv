@@ -1950,9 +1950,10 @@ module biobio_sam_tb;
     // retried with its grant -1 to 3 cycles after B's e0. At offsets -1 and
     // 3 B finds a credit and must not wait for the round robin. Nearer to
     // B's decision A's re-send is picked in the cycle before it, or A
-    // reaches R[57] in it, so B joins W[57] and takes its turn. Retries of
-    // the round robin's own sends can put a re-send ahead of A in the due
-    // queue, which moves A's pick a cycle later at offset 0.
+    // reaches R[57] in it, so B joins W[57] and takes its turn. The mesh
+    // answers one send per cycle, and the accepts of the round robin's own
+    // sends can push A's retry a cycle past its offset, so offset 0 does
+    // not carry a probe.
     mesh.manual[57] = 1'b1;
     for (int offset = -1; offset <= 3; offset++) begin
       id = push_request_front(direct_address(57));
@@ -2674,6 +2675,76 @@ module biobio_sam_tb;
     foreach (loaded_targets[i])
       mesh.manual[loaded_targets[i]] = 1'b0;
     wait_drain(40, 30000);
+
+    due_queue_walk(40);
+  endtask
+
+  // DUE QUEUE WALK
+  // In each burst two targets of 48 to 51 (limit 4) hold four retried
+  // requests each without a credit and get a grant a cycle, taking turns,
+  // while two targets of 52 to 55 (limit 15) have their four sends each
+  // retried one a cycle with credits in hand, also taking turns. Both kinds
+  // append in the same cycles, so the due queue builds a backlog of up to
+  // eight entries, and each entry waits while others of its lane are
+  // written with a different target. The tail only moves on appends, and
+  // 40 bursts take it twice round all 256 entries.
+  task automatic due_queue_walk(int bursts);
+    flit_record granted[$];
+    flit_record spare[$];
+    flit_record record;
+    int unsigned id;
+    int a[2];
+    int b[2];
+    longint p;
+    for (int t = 48; t < 56; t++)
+      push_write(target_address(t), target_value(node_of(t), t < 52 ? 4 : 15));
+    wait_drain(20);
+    for (int n = 0; n < bursts; n++) begin
+      a[0] = 48 + n % 4;
+      a[1] = 48 + (n + 1) % 4;
+      b[0] = 52 + n % 4;
+      b[1] = 52 + (n + 2) % 4;
+      granted.delete();
+      spare.delete();
+      for (int i = 0; i < 8; i++) begin
+        mesh.manual[a[i % 2]] = 1'b1;
+        mesh.manual[b[i % 2]] = 1'b1;
+        id = push_request(direct_address(a[i % 2]));
+        wait_accepted(id, record);
+        granted.push_back(record);
+        id = push_request(direct_address(b[i % 2]));
+        wait_accepted(id, record);
+        spare.push_back(record);
+      end
+      foreach (granted[i])
+        wait_state(granted[i], STATE_SENT, 100, "due queue walk send");
+      foreach (spare[i])
+        wait_state(spare[i], STATE_SENT, 100, "due queue walk send");
+      foreach (granted[i])
+        mesh.add_response(granted[i], 1'b1, mesh_cycle + 2 + i);
+      foreach (granted[i])
+        wait_state(granted[i], STATE_RETRIED, 40, "due queue walk retry");
+      p = mesh_cycle + 4;
+      for (int i = 0; i < 8; i++) begin
+        mesh.add_response(spare[i], 1'b1, p + i);
+        mesh.add_credit(a[i % 2], p + 1 + i, 1'b1);
+      end
+      foreach (granted[i])
+        wait_state(granted[i], STATE_SENT, 60, "due queue walk granted re-send");
+      foreach (spare[i])
+        wait_state(spare[i], STATE_SENT, 60, "due queue walk re-send with its credit");
+      foreach (granted[i]) begin
+        accept_and_return(granted[i], a[i % 2], 2 + i);
+        accept_and_return(spare[i], b[i % 2], 10 + i);
+        mesh.add_credit(b[i % 2], mesh_cycle + 20 + i, 1'b1);
+      end
+      wait_drain(10);
+      for (int i = 0; i < 2; i++) begin
+        mesh.manual[a[i]] = 1'b0;
+        mesh.manual[b[i]] = 1'b0;
+      end
+    end
+    $display("bench: due queue walk of %0d bursts", bursts);
   endtask
 
   // RESETS
