@@ -473,8 +473,424 @@ minute, so it is not replaced either.
 Weaknesses left
 ~~~~~~~~~~~~~~~
 
-- The R2 sweep of +test=credits (a pop meeting an append on a list of two)
-  and the drain of +test=one_target run over targets 0 to 62, the targets
-  that the standard map's direct regions reach. A mutant in the list logic
-  of target 63 alone would pass both. Only the new R7 window case routes
-  target 63 through a reprogrammed region.
+- The R2 sweep of +test=credits and the drain of +test=one_target now run
+  over all 64 targets. Target 63, which no direct region of the standard
+  map reaches with 16 regions, takes the last direct region for its case,
+  and the region is set back afterwards (section Due-order re-sends and one
+  traffic condition below).
+- The late synchronizer exists only in the bench build. The mutant builds
+  and the netlists run with every flit on time, and +test=latency then
+  leaves out its S1 backlog cases and says so.
+- A re-send's due range drops a credit only by the rule that the due queue
+  picks in every cycle in which it holds an entry, so that rule itself is
+  checked by the due-order cases and the pairs whose credit is known.
+
+Due-order re-sends and one traffic condition
+--------------------------------------------
+
+The specification of commit 1b9317c picks re-sends from a due-order queue
+instead of round robin by target, lets a request find a credit only with
+R[t] empty and no re-send of its target picked in the cycle before, and
+holds both latency bounds under one traffic condition on earliest cycles.
+The RTL of commit ec5a594 implements it. We rewrote the latency model of
+the bench for it and ran every new case on release 1.0's RTL (commit
+eacaac9, exported outside the repository) and on the RTL of ec5a594.
+
+The bench now works as follows.
+
+- S1 takes one flit per cycle, so each flit's S1 cycle is the later of
+  e0+1 and the S1 cycle of the flit before it plus one. Its decision is
+  three cycles later and its earliest cycle five.
+- The condition is judged on every window inside a send's lifetime, with
+  the earliest cycles of all flits of the request stream and of every
+  re-send. A re-send whose earliest cycle is a range is tried at each
+  place in it.
+- Every re-send is timed whatever admission and the retry banks do. A due
+  range is timed from both ends.
+- New checks: the due order of re-sends, the credited queue's limit of two
+  inside the condition, the response age and stream order, and no flit
+  before its earliest cycle. A send left untimed inside the condition
+  fails the run.
+- The synchronizer has a simulation model in the bench build. Runs with
+  +sync_late=N (latency and the three random seeds) let about N percent of
+  the pointer changes resolve a cycle late. The bench first sends one
+  error response at a late edge and measures it, so a build without the
+  model (a netlist, or the mutant builds, which sign-off makes from the
+  RTL as synthesis reads it) runs with every flit on time and says so.
+
+The synthesized netlist of the RTL with the model's define in sync_cell is
+byte for byte the same as that of commit ec5a594 (both synthesized with
+the flow's script, 13,732,762 bytes).
+
+New cases
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Case
+     - Run
+     - Release 1.0 (eacaac9)
+     - Due-order RTL (ec5a594)
+   * - retry of target 0 with its credit in p, grants for 10, 1, 2 in
+       p+1 to p+3, every re-send a probe
+     - latency
+     - order 0, 1, 2, 10; target 10 shown 8 cycles after its grant, fails
+       the bound and the due order
+     - order 0, 10, 1, 2; 6 cycles, pass
+   * - the same with grants for 3 to 9 following one a cycle (outside the
+       condition)
+     - latency
+     - target 10 last, 15 cycles after its grant, fails the due order
+     - 6 cycles, pass
+   * - three grants in consecutive cycles on an idle ingress, request
+       moved over 13 offsets (probes)
+     - latency
+     - timed, pass
+     - timed, pass
+   * - R7 window behind a flit that showed in the same cycle (decision at
+       e0+5), offsets 2 and 3
+     - latency
+     - credited and held, shown 9 and 10 cycles after e0; under the new
+       rules the request joins W[t], so only its order is checked, pass
+     - joins W[t], shown 11 cycles after e0 and after the re-send, pass
+   * - the same at offsets -1, 0, 1 and 4 (probes)
+     - latency
+     - 7, 8, 8 and 7 cycles, pass
+     - 7, 8, 8 and 7 cycles, pass
+   * - credited request behind a flit that showed in the same cycle, with
+       re-sends due two or three cycles apart (condition's edge)
+     - latency
+     - 9 and 8 cycles, pass
+     - 9 and 8 cycles, pass
+   * - configuration read behind an older credited request while 8 to 14
+       re-sends fill the egress
+     - latency
+     - request first up to 12 re-sends; the read passes after 12 cycles
+       at the head at 13 and 14, pass
+     - the same, pass; mutant 9 lets the read pass after 11 cycles and
+       fails
+   * - R2 sweep and one-target drain on target 63
+     - credits, one_target
+     - pass
+     - pass
+   * - due queue walk, 40 bursts of a retry and a grant due in each of
+       eight cycles
+     - retry
+     - 280 pairs out of due order
+     - pass; catches mutants 29, 99 and 102
+   * - 1,200 flits from a source that never pauses, one re-send's
+       earliest cycle in each cycle that the stream leaves free
+     - bounds
+     - pass
+     - pass
+
+On release 1.0 the due order, the re-send bound and the stream order are
+what fail (all errors printed with +shown_errors=1000):
+
+- latency: the two due-order cases, two more pairs out of due order and
+  one re-send 8 cycles after it was due;
+- retry: 386 pairs out of due order (280 of them in the due queue walk
+  below) and 9 re-sends 8 cycles after they were due;
+- random seed 1: 2 pairs out of due order;
+- random seed 2: 11 re-sends 8 to 19 cycles after the early end of their
+  due range;
+- random seed 3: 22 pairs out of due order, 58 re-sends 8 to 23 cycles
+  after they were due, and 8 responses that left ahead of an older
+  credited request held behind a re-send of its target, 0 to 7 cycles
+  after reaching the head of the response queue.
+
+The cases of the late synchronizer pass on release 1.0. There the R7
+window at offsets 2 and 3 found a credit under the old rule and was held
+behind the re-send to 9 and 10 cycles after e0. By the new rule that
+request joins W[t], whose sends have no bound, and the ports do not show
+where a request waited, so the new bench cannot fail it.
+
+Runs on the due-order RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the figures of the sign-off's build (make bench, in Verilator).
+Requests count those that found a credit, re-sends those shown. Timed
+re-sends include those timed from both ends of a due range (in
+parentheses). "Outside" means the traffic condition was broken over the
+lifetime. The simulator orders some same-time events differently, so its
+figures differ a little, most in the random seeds, and all its runs pass
+too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 14 12 8 8 6 6
+
+   * - Run
+     - Requests
+     - Timed
+     - Outside
+     - Untimed
+     - Re-sends timed
+     - Outside
+     - Untimed
+     - Worst request
+     - Worst re-send
+   * - +test=workload
+     - 1,384
+     - 1,384
+     - 0
+     - 0
+     - 0 (0)
+     - 0
+     - 0
+     - 6
+     - none
+   * - +test=latency +sync_late=20
+     - 705
+     - 698
+     - 7
+     - 0
+     - 475 (0)
+     - 8
+     - 0
+     - 9
+     - 6
+   * - +test=bounds
+     - 1,311
+     - 1,311
+     - 0
+     - 0
+     - 388 (0)
+     - 0
+     - 0
+     - 7
+     - 6
+   * - +test=one_target
+     - 960
+     - 960
+     - 0
+     - 0
+     - 0 (0)
+     - 0
+     - 0
+     - 6
+     - none
+   * - +test=config
+     - 501
+     - 501
+     - 0
+     - 0
+     - 0 (0)
+     - 0
+     - 0
+     - 6
+     - none
+   * - +test=credits
+     - 436
+     - 436
+     - 0
+     - 48 admission
+     - 18 (0)
+     - 0
+     - 0
+     - 6
+     - 5
+   * - +test=retry
+     - 1,455
+     - 1,267
+     - 172
+     - 156 admission or bank
+     - 2,555 (25)
+     - 922
+     - 2 ranged
+     - 8
+     - 7
+   * - +test=resets
+     - 329
+     - 194
+     - 135
+     - 0 (225 sends at a reset)
+     - 104 (0)
+     - 0
+     - 0
+     - 8
+     - 6
+   * - +test=passthrough
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 (0)
+     - 0
+     - 0
+     - none
+     - none
+   * - +test=random +seed=1 +sync_late=25
+     - 870
+     - 838
+     - 32
+     - 0
+     - 148 (0)
+     - 2
+     - 0
+     - 8
+     - 6
+   * - +test=random +seed=2 +sync_late=25
+     - 480
+     - 428
+     - 52
+     - 155 admission
+     - 555 (2)
+     - 8
+     - 1 ranged
+     - 8
+     - 6
+   * - +test=random +seed=3 +sync_late=25
+     - 529
+     - 275
+     - 253
+     - 1 ranged
+     - 1,414 (228)
+     - 57
+     - 5 ranged
+     - 9
+     - 6
+
+Requests go untimed when their admission may have waited (48 in credits,
+140 in retry, 155 in random seed 2) or their retry bank may have been
+full (16 in retry), and sends go untimed when their condition depends on
+where a ranged earliest cycle falls (at most 6 in a run). No run left a
+send untimed inside the condition, which would fail it. With the bench of
+release 1.0 (on the same RTL) the resets run timed 83 requests, random
+seed 3 timed 3, and the retry run left 313 re-sends untimed as "admission
+may wait". They now time 194 and 275 requests and all but 2 of the retry
+run's re-sends. The worst figures are request_latency_cycles 9 (latency,
+random seed 3) and resend_latency_cycles 7 (retry).
+
+Both ends of a due range
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing a ranged due cycle from both ends failed random seed 3 in the
+sign-off's build on the due-order RTL: a re-send of target 4 with its
+retry in 2837 and a grant in 2840 was shown in 2845, 8 cycles after the
+early end and 5 after the late end. The early end pairs it with an older
+credit, which a send from W of the same target may have taken. With that
+credit the re-send could have gone in 2839, and the due queue picks a
+re-send in every cycle in which it holds one, but no re-send was picked
+in 2839 or 2840. The bench now drops such a credit from the range, which
+leaves 2840, and the case passes. Release 1.0 still fails the ranges of
+seeds 2 and 3 after this, because its round robin left re-sends waiting.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The due-order checks and the response order failed on release 1.0, and
+the response age on mutant 9. The others were made to fail once on scratch
+copies of the bench (not committed), each in +test=latency +sync_late=20
+on the due-order RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Scratch change
+     - Failure
+   * - derived queue limit 1 instead of 2
+     - credited queue holds 2 requests at the decision of id 421 inside
+       the traffic condition
+   * - credited queue of 1 entry instead of 4
+     - id 421 found the credited queue full at its decision inside the
+       traffic condition
+   * - requests to target 61 judged undecided
+     - id 36 left untimed inside the traffic condition
+   * - e0 taken one cycle late for one accept edge in 97
+     - id 49 shown in cycle 1949, before its earliest cycle 1950
+   * - the model check expecting a shift of two cycles more
+     - synchronizer model check: error response shown 9 cycles after its
+       accept edge
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The draw on the due-order RTL differs from that of release 1.0 where
+credit_ctrl changed. The first sign-off run with this bench (commit
+916ce45) caught 27 of 30 over all modules and 17 of 20 in control logic
+(mutant 90 set aside by rule and redrawn). Five of the six survivors were
+in the due queue's row clock gates and in the old places:
+
+- 29 (all): the clock gate of row 105 of lane 1 stuck open;
+- 99 (control): the same row of lane 1, row 107, loaded on every write to
+  its lane;
+- 102 (control): the clock gate of row 51 of lane 0 stuck open;
+- 5, 8 and 108, below.
+
+A gate stuck open makes its row load the lane's write data in every cycle,
+so an entry stored there is overwritten before its pick whenever the queue
+holds a backlog behind it. The tail moves only on appends, which happen
+only with a backlog, so the existing runs never brought the tail to
+entries 102, 211 or 215 with entries waiting. The due queue walk of
++test=retry does, with a different target in each write of a lane. On
+scratch copies of the RTL with each of the three changes the retry run
+then fails (a re-send on a retry slot that holds no retried request, then
+the watchdog), and it passes on the due-order RTL.
+
+The sign-off run --only lock,design,bench,mutants,coverage (make bench)
+with the bench and RTL of commit fba04c9 ends in SIGNOFF PARTIAL with all
+five passing and every bench run passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Bench of commit 916ce45
+     - Bench of commit fba04c9
+   * - mutants caught, all modules
+     - 27 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 17 of 20 (one set aside and redrawn)
+     - 19 of 20 (one set aside and redrawn)
+   * - lines covered
+     - 100% (679 of 679)
+     - 100% (679 of 679)
+   * - branches covered
+     - 98.99% (294 of 297)
+     - 98.99% (294 of 297)
+   * - +test=retry, cycles
+     - 9,759
+     - 14,393
+
+The uncovered
+branches are the credit count's saturation at 15 in credit_ctrl, the
+response age holding at 31 in egress_arbiter, and the retry list count's
+saturation at 16 in retry_buffer, which would need 16 retried requests of
+one target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mutant
+     - Outcome on the due-order RTL
+   * - 5
+     - Survives. ``mesh_reset`` stuck at 1 in the enable of the S4 clock
+       gate only clocks S4 in every cycle. Its data registers are qualified
+       by the S4 valid register, which is not gated. biobio_sam did not
+       change, and we found no output that differs.
+   * - 8 (7 before)
+     - Survives. The clock of response-queue entry 3 in config_regs is
+       inverted, so the entry takes its data at the falling edge of its
+       write cycle instead of the next rising edge. Data and enable come
+       from registers that change only at rising edges, and a written entry
+       is never read in its write cycle. config_regs did not change, and no
+       output differs.
+   * - 9
+     - Caught by +test=latency. The response-age case lets the read pass
+       the older credited request after 11 cycles at the head, and the
+       latency model fails it.
+   * - 108 (107 before)
+     - Survives. ``link_valid`` stuck at 1 in the write enable of the next
+       pointer of retry slot 207. The next pointers of retry_buffer did not
+       change, and the argument of section Mutant 107 holds: the group's
+       clock gate opens only with link_valid while scan_en is 0 and the
+       mesh reset is released, a value loaded during the mesh reset is
+       overwritten before any read, and with scan_en at 1 the interface is
+       outside functional operation.
