@@ -426,11 +426,13 @@ Order
 - First sends to one target leave in arrival order.
 - Re-sends to one target leave in the order of their retries, one per
   credit.
-- No first send to t is committed while R[t] holds a request or while a
-  re-send of t picked in the cycle before is on its way. Such a request
-  waits in W[t], which sends only while R[t] is empty, so it leaves after
-  those re-sends. A re-send of t picked two cycles before a decision
-  shows in cycle d + 2, before the request can. A retry enters R[t] two
+- No request finds a credit while R[t] holds a request or while a
+  re-send of t picked in the cycle before its decision is on its way.
+  Such a request waits in W[t], which sends only while R[t] is empty, so
+  it leaves after those re-sends. A send from W shows at least four
+  cycles after its pick, so it also follows a re-send picked in the cycle
+  before. A re-send of t picked two cycles before a decision shows in
+  cycle d + 2, before the request can. A retry enters R[t] two
   clk_mesh edges after the cycle in which msh_rsp_valid carries it, and a
   first send already committed then still leaves. A retry can therefore
   be followed by a first send of its target whose msh_out_valid cycle
@@ -561,6 +563,11 @@ correct and the testbench must accept both.
        credit, because the credit in C[t] belongs to the retried request.
    * - A credit for t and a send for t in the same cycle
      - Both apply, so C[t] ends where it started.
+   * - A request for t decided in the cycle after an accepted TARGET[t]
+       write's decision
+     - The write sets C[t] to the new limit at the edge after its
+       decision, so the request finds that count (section Latency and
+       throughput figures).
    * - A request for t at the credit decision (cycle d) with C[t] = 0 and
        empty lists, and a credit for t whose msh_crd_valid cycle is d - 2
        or d - 1
@@ -672,8 +679,9 @@ msh_crd_valid cycle of the credit that it spends. The pool C[t] spends its
 credits oldest first, in the order of the sends' commitments: a request
 that finds a credit commits at its decision, a send from W and a re-send
 at their pick, which for a re-send is four cycles before its
-msh_out_valid cycle. A TARGET write's limit counts as credits that arrive
-in the cycle of its decision. The port cannot tell a grant from any other
+msh_out_valid cycle. A TARGET write's limit counts as credits whose
+msh_crd_valid cycle is the cycle before the write's decision, so a request
+decided in the next cycle sees it. The port cannot tell a grant from any other
 credit, so a grant that arrives before its retry can be spent by a first
 send, and the retried request then waits for the next credit of its
 target. The re-send latency counts from the due cycle to the cycle in
@@ -693,8 +701,12 @@ five cycles after the msh_crd_valid cycle of the credit that it spends.
   value of bit 7 that is not outstanding), which holds whenever fewer than
   128 sends are outstanding.
 - For the request bound, admission does not wait: W holds fewer than 508
-  requests over all targets, and at most eight responses are queued or in
-  the pipeline.
+  requests over all targets, and fewer than eight responses are queued or
+  in the pipeline.
+- For the request bound, S1 takes the request at most three cycles after
+  e0 + 1. S1 takes one flit per cycle, so this fails only after
+  admission waited, after a mesh reset held the FIFO, or behind several
+  late resolutions close together.
 
 Within the condition the credited queue holds at most two requests, so a
 request that meets the other conditions of section Credits and retries

@@ -338,10 +338,11 @@ stranded, whatever order a credit and a retry arrive in.
   one target in one cycle, and the count takes at most one spend at an
   edge.
 - A re-send of t picked two cycles before the decision is injected at
-  d+2, the request's earliest edge, so the request leaves after it
-  without waiting. A re-send picked later, or a request still in R[t],
-  would make the request wait, so the request joins W[t] instead and
-  leaves after it.
+  d+2, the request's earliest edge, so the request leaves after it, one
+  cycle later, and the traffic condition counts that cycle. A re-send
+  picked later, or a request still in R[t], would hold the request back
+  behind its own target, so the request joins W[t] instead and leaves
+  after it.
 - An accept frees the slot. A retry appends the slot to R[t].
 - A pop and an append on one list in the same cycle are bypassed. When the
   pop takes the last entry, the appended slot becomes the head. Emptiness
@@ -421,7 +422,9 @@ a configuration write) still counts, because it takes its S1 cycle.
   it, and the window of k + w cycles that ends where the run does holds
   them, the run's flits and X, again one more than its length. The
   condition allows one more only in three cycles or less, so k + w is at
-  most 3 and X is shown at most 9 cycles after e0.
+  most 3 when X waits. When it does not wait, X is shown at its earliest
+  cycle, 6 + k cycles after e0, and k is at most 3 by the condition's
+  last part. Either way X is shown at most 9 cycles after e0.
 - The same count applies to read replies and error responses, so none
   waits 12 cycles at the head of the response queue. It also bounds the
   credited queue. If it held three requests in some cycle, the oldest
@@ -429,9 +432,14 @@ a configuration write) still counts, because it takes its S1 cycle.
   cycle had come, and the run's window up to that cycle would hold two
   flits more than its length. The credited queue therefore holds at most
   two requests, and a request never finds it full within the condition.
-- The request bound also needs admission not to wait (section Admission
-  of the Biobio-SAM interface) and a free retry row in the bank that the
-  re-send of that edge does not read. Both banks have one whenever fewer
+- The request bound also needs S1 to take the request at most three
+  cycles after e0+1, so that k is at most 3. S1 takes one flit per cycle
+  and the agent sends at most 0.8 per mesh cycle, so a backlog from a
+  late synchronizer drains within a few cycles, and only a wait of
+  admission (section Admission of the Biobio-SAM interface) or a mesh
+  reset that held the FIFO makes a longer one. The bound further needs a
+  free retry row in the bank that the re-send of that edge does not
+  read. Both banks have one whenever fewer
   than 128 sends are outstanding, and otherwise whenever each bank's tags
   (tag[7]) are not all outstanding. The re-send bound needs neither,
   because a re-send keeps its slot and its order does not depend on the
