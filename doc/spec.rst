@@ -1112,7 +1112,8 @@ the define.
    * - +test=latency +sync_late=20
      - credited requests alone and back to back, granted re-sends, the R7
        window at every offset from -1 to 6 cycles after e0, requests right
-       behind configuration writes and reads, a request behind a run of
+       behind configuration writes and reads (one of them decided right
+       after a TARGET write of its target), a request behind a run of
        one to four granted re-sends five cycles apart or three in
        consecutive cycles, re-sends of targets 0, 10, 1, 2 (and
        on to 9) that fall due one a cycle and must go in that order, a
@@ -1184,11 +1185,13 @@ then (for a re-send only other re-sends, for a request also credited
 requests and responses) up to the cycle in which the send shows. A
 re-send whose earliest cycle is a range is tried at every place in its
 range, up to 256 placements. A request is held to 9 cycles and a re-send
-to 7 whenever the condition holds. A request also needs admission not to
-wait over the 48 cycles before its decision (W within four of 508, or
-more than eight responses from S1 on, by the upper count) and a free
-retry row in each bank. Re-sends are timed whatever admission and the
-banks do.
+to 7 whenever the condition holds. A request also needs S1 to take it
+at most three cycles after e0+1, admission not to wait over the 48 cycles
+before its decision (W within four of 508, or eight or more responses
+from S1 on, by the upper count) and a free retry row in each bank.
+Re-sends are timed whatever admission and the banks do. A TARGET write's
+limit counts as credits whose msh_crd_valid cycle is the one before the
+write's decision.
 
 The bench also checks these rules in every run:
 

@@ -518,6 +518,13 @@ The bench now works as follows.
   model (a netlist, or the mutant builds, which sign-off makes from the
   RTL as synthesis reads it) runs with every flit on time and says so.
 
+Commit 1c38190 of the specification added two parts to the request
+condition, which the bench follows: S1 takes the request at most three
+cycles after e0+1, and admission needs fewer than eight responses. It also
+dates a TARGET write's credits to the cycle before the write's decision,
+and +test=latency now decides a request of the target right after such a
+write. The figures below are from the bench with these changes.
+
 The synthesized netlist of the RTL with the model's define in sync_cell is
 byte for byte the same as that of commit ec5a594 (both synthesized with
 the flow's script, 13,732,762 bytes).

@@ -1794,7 +1794,7 @@ module biobio_sam_tb;
 
     // Requests right behind configuration packets, from a source that never
     // pauses. The writes leave the map and the targets as they are.
-    for (int pattern = 0; pattern < 10; pattern++) begin
+    for (int pattern = 0; pattern < 11; pattern++) begin
       case (pattern)
         0: push_write(ADDRESS_STATUS, 64'h0);
         1: push_read(ADDRESS_SLICE_COUNT);
@@ -1816,6 +1816,11 @@ module biobio_sam_tb;
         end
         7: push_write(target_address(59), target_value(node_of(59), 1));
         8: push_write(region_control_address(0), region_control_value(1'b1, 1'b1, 0));
+        // a request decided right after the TARGET write sees the new limit
+        10: begin
+          push_write(target_address(54), target_value(node_of(54), 2));
+          void'(push_request(direct_address(54), 1'b1));
+        end
         default: begin
           push_write(region_limit_address(1), 64'(DIRECT_BASE_PAGE + 40'hFFFF));
           void'(push_request(direct_address(48), 1'b1));

@@ -9,7 +9,8 @@ package biobio_sam_latency_pkg;
   localparam int CREDITED_QUEUE_LIMIT = 2;   // derived, inside the traffic condition
   localparam int RESPONSE_PASS_AGE = 12;     // cycles at the head before a response passes credited requests
   localparam int WAITING_LIMIT = 508;
-  localparam int RESPONSES_LIMIT = 8;
+  localparam int RESPONSES_LIMIT = 8;        // admission needs fewer
+  localparam int S1_BACKLOG_LIMIT = 3;       // cycles after e0+1 in which S1 must take a request
   localparam int DEQUEUE_PATH = 4;         // picks in flight and dequeue queue entries
 
   // Admission is judged over this many cycles before a decision, the time
@@ -92,7 +93,6 @@ package biobio_sam_latency_pkg;
     model_resend  target_resends[64][$];
     longint       arrivals[64][$];        // credit arrival cycles of the pool
     longint       pool_cycle[64];         // decision cycle of the TARGET write
-    int           pool_count[64];         // leading arrivals that the write gave
     model_response responses[$];          // not yet out, or out in the last cycles
     model_response response_log[$];       // every response, in stream order
     model_resend  ungranted[64][$];       // retries waiting for their grant
@@ -150,7 +150,6 @@ package biobio_sam_latency_pkg;
       responses_passing = 0;
       for (int t = 0; t < 64; t++) begin
         pool_cycle[t] = 0;
-        pool_count[t] = 0;
       end
     endfunction
 
@@ -212,18 +211,18 @@ package biobio_sam_latency_pkg;
       return s1;
     endfunction
 
-    // an accepted TARGET write: its limit counts as credits arriving in
-    // its decision cycle, and the target was idle
+    // an accepted TARGET write: its limit counts as credits whose
+    // msh_crd_valid cycle is the one before its decision, and the target
+    // was idle
     function void on_pool(int target, longint decision, int limit);
       bound_waiting_picks();
       settle_target(target, decision - 6);
       pool_cycle[target] = decision;
-      pool_count[target] = limit;
       arrivals[target].delete();
       per_target[target].delete();
       target_resends[target].delete();
       for (int n = 0; n < limit; n++)
-        arrivals[target].push_back(decision);
+        arrivals[target].push_back(decision - 1);
     endfunction
 
     function void on_first_send(flit_record record, longint cycle);
@@ -324,7 +323,6 @@ package biobio_sam_latency_pkg;
         ungranted[t].delete();
         spare_grants[t].delete();
         pool_cycle[t] = cycle;
-        pool_count[t] = 0;
       end
       open_requests.delete();
       responses.delete();
@@ -401,7 +399,7 @@ package biobio_sam_latency_pkg;
       // cycle after their commitment
       credits = 0;
       foreach (arrivals[target][i]) begin
-        if (i < pool_count[target] ? arrivals[target][i] < x.decision : arrivals[target][i] + 2 <= x.decision)
+        if (arrivals[target][i] + 2 <= x.decision)
           credits++;
       end
       blocking = 0;
@@ -535,9 +533,9 @@ package biobio_sam_latency_pkg;
       end
 
       state = 0;
-      if (waiting - DEQUEUE_PATH >= WAITING_LIMIT || responses_low > RESPONSES_LIMIT)
+      if (waiting - DEQUEUE_PATH >= WAITING_LIMIT || responses_low >= RESPONSES_LIMIT)
         state = 2;
-      else if (waiting + unsure >= WAITING_LIMIT || responses_high > RESPONSES_LIMIT)
+      else if (waiting + unsure >= WAITING_LIMIT || responses_high >= RESPONSES_LIMIT)
         state = 1;
       admission[c] = state;
 
@@ -1014,7 +1012,8 @@ package biobio_sam_latency_pkg;
       admission_worst = admission_state(first.e0 - ADMISSION_HISTORY, x.decision);
       bank_worst = bank_state(start, to);
       reason = "";
-      if (flits == CONDITION_BROKEN || admission_worst == 2 || bank_worst == 2)
+      if (flits == CONDITION_BROKEN || admission_worst == 2 || bank_worst == 2
+          || x.s1 - (x.e0 + 1) > S1_BACKLOG_LIMIT)
         return CONDITION_BROKEN;
       if (admission_worst == 1)
         reason = "admission may wait";
