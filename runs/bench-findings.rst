@@ -650,8 +650,8 @@ too.
      - 6
      - none
    * - +test=latency +sync_late=20
-     - 705
-     - 698
+     - 708
+     - 701
      - 7
      - 0
      - 475 (0)
@@ -839,7 +839,7 @@ then fails (a re-send on a retry slot that holds no retried request, then
 the watchdog), and it passes on the due-order RTL.
 
 The sign-off run --only lock,design,bench,mutants,coverage (make bench)
-with the bench and RTL of commit fba04c9 ends in SIGNOFF PARTIAL with all
+with the bench and RTL of commit 186814e ends in SIGNOFF PARTIAL with all
 five passing and every bench run passing.
 
 .. list-table::
@@ -848,7 +848,7 @@ five passing and every bench run passing.
 
    * - Figure
      - Bench of commit 916ce45
-     - Bench of commit fba04c9
+     - Bench of commit 186814e
    * - mutants caught, all modules
      - 27 of 30
      - 28 of 30
