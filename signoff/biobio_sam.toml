@@ -1,6 +1,11 @@
 include = ["signoff/biobio_sam.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
-patience = 3
+# Every tool's time-out is multiplied by this. The timing audit of a whole
+# run searches from each of the 1,357 port bits twice a mode, which on an
+# idle machine is estimated at about 205 minutes (release 1.0's run, on a
+# loaded machine, took 165 minutes for the first pass alone). 5 gives it
+# 300 minutes, about 1.4 times that, and a whole run about 4.5 hours.
+patience = 5
 
 [vars]
 build = "build"
