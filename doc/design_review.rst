@@ -458,3 +458,145 @@ Testbench findings
      - The FIFO words take no reset, so the word read in that cycle is the
        accepted flit.
      - +test=resets (agent reset alone in mid-traffic)
+
+
+Re-send order and one traffic condition
+=======================================
+
+A reading of release 1.0 (credit_ctrl, egress_arbiter, the specification's
+section Latency bounds and the bench's latency model) found the re-send
+bound missed inside its own condition, one request case at 10 cycles, a
+request condition that excluded ordinary traffic and sends left untimed
+where the condition held. These rows are the reason for the second RTL
+change after the freeze. Re-sends are now picked from a due-order queue,
+a request finds a credit only with R[t] empty and no re-send of its
+target picked in the cycle before, and both bounds rest on one count of
+earliest cycles (the specification, sections Credits and retries and
+Latency bounds).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Re-sends were picked round robin by target. A retry for target 0 at
+       port cycle p with C[0] = 1, then grants for targets 10, 1 and 2 at
+       p+1 to p+3, each holding one retried request: target 10 was picked
+       last and injected at p+9, 8 cycles after it fell due, and grants to
+       targets 3 to 9 one a cycle pushed it past 15.
+     - high
+     - A due-order queue of target indices, appended when a re-send can
+       first go (the retry's entry before the grant's in one cycle), picks
+       re-sends in that order. The derivation counts both pick delays.
+     - +test=latency and +test=retry (the case and its 3-to-9 variant)
+   * - P2
+     - A request held behind its own target's re-send, shown together with
+       the flit before it by a late synchronizer, was decided at e0+5 and
+       injected at e0+10 when the retry entered R[t] in its decision cycle.
+       Simulation had no late resolution.
+     - medium
+     - A request no longer finds a credit while R[t] holds a request or a
+       re-send of its target picked in the cycle before is on its way, so
+       no credited request waits behind its own target. It joins W[t] and
+       leaves after the re-send. The front end's backlog k enters the
+       derivation, and the synchronizer has a simulation model that
+       resolves a cycle late (+sync_late).
+     - +test=latency (R7 window with a late flit), random runs with
+       +sync_late
+   * - P3
+     - The request condition (one re-send due in any five cycles) held
+       whatever the agent's load, so three grants in consecutive cycles on
+       an idle ingress left the next credited request untimed although it
+       left at e0+9. Seed 3 timed 6 requests.
+     - medium
+     - One condition for both bounds, on the earliest cycles of every
+       flit of the request stream and every re-send: at most n in any n
+       cycles, or n + 1 in three cycles or less.
+     - every bench run
+   * - P4
+     - Re-sends went untimed for admission and bank states that concern
+       requests alone, a request that met a full credited queue was filed
+       as finding no credit, and only probes failed when left untimed.
+     - medium
+     - The bench times every re-send whatever the front end does,
+       asserts the credited queue's derived limit of two, times a send
+       whose due cycle is a range from both ends, and fails a run that
+       leaves a send inside the condition untimed.
+     - every bench run
+   * - P5
+     - Mutant 9 was argued as unseen, but a configuration read behind an
+       older free credited request, with re-sends filling the egress for 10
+       cycles, left at age 10 instead of 12. The R2 sweep and the
+       one-target drain stopped at target 62.
+     - medium
+     - The bench checks the response's age rule and stream order, and both
+       sweeps reach target 63.
+     - +test=latency, +test=credits, +test=one_target
+
+The changed specification and RTL were then reviewed from the
+requirements, the specification and the interface document before the
+RTL, with cycle-level cases and a random search over the stated rules
+(about 172,000 traces inside the condition, with the late synchronizer).
+The search found no bound, order or credit failure. It left these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Flits accepted while rst_mesh_n is low, or held by an admission
+       wait, show in the pointer together and are taken by S1 one per
+       cycle after it. The last of them, a request that finds a credit and
+       waits for nothing, is shown 6 + k cycles after e0 with k far above
+       3, while the count of earliest cycles holds.
+     - medium
+     - The request condition also asks that S1 takes the request at most
+       three cycles after e0+1, and the derivation covers a request that
+       does not wait (6 + k).
+     - specification, section Latency bounds; the bench's condition
+   * - N2
+     - The bench and the pipeline model still followed the old credit
+       rule and conditions when the RTL changed, so the R7 window at
+       offset 2 would have been judged as a credited request.
+     - high
+     - Both follow the new rules (this section's other rows).
+     - +test=latency, model/pipeline
+   * - N3
+     - A request behind a re-send of its target picked two cycles before
+       its decision waits one cycle, not none, since the re-send takes its
+       earliest edge.
+     - low
+     - The specification says so. The count includes that cycle.
+     - +test=latency (R7 window at offset 0)
+   * - N4
+     - The order rule said that no first send is committed while a
+       re-send of its target picked in the cycle before is on its way,
+       which is false for a send from W.
+     - low
+     - The rule now concerns requests that find a credit. A send from W
+       shows at least four cycles after its pick, so it still follows.
+     - +test=retry, +test=random
+   * - N5
+     - The admission condition allowed eight responses, while admission
+       waits at eight.
+     - low
+     - Fewer than eight.
+     - the bench's admission state
+   * - N6
+     - A request decided in the cycle after an accepted TARGET write's
+       decision finds the new limit, one cycle before a credit from the
+       port would count. The interface document did not say so.
+     - low
+     - A row of section Where requests meet, and the credit pairing of
+       section Latency and throughput figures.
+     - +test=config

@@ -922,6 +922,13 @@ the floorplan script now sets instead of sizing the die from the netlist
 (the larger netlist would have taken n = 70), and the placed utilization
 rises accordingly.
 
+The faults of the re-send order (design review, section Re-send order and
+one traffic condition) were the next such reasons. The due-order queue of
+commit ec5a594 adds 1,536 flops and 256 clock gates and drops the credited
+queue's hold counts, and synthesis gives 96,366 cells and 23,898
+registers (18,236 um2). The outline stays the same, and the placed
+utilization rises from 47.6% to 49.5%.
+
 SRAM channels
 -------------
 
@@ -1086,7 +1093,7 @@ Test
 
 Every flop except the reset synchronizers' is a scan flop (SDFHx1,
 inverting), in 16 chains. Chain 0 holds the 1,043 scanned clk_agent flops
-and chains 1 to 15 the clk_mesh flops, about 1,300 each at 16 regions. No
+and chains 1 to 15 the clk_mesh flops, about 1,520 each at 16 regions. No
 chain mixes clocks, so no lockup latches are needed, and no chain ends on a
 synchronizer's first stage. The chains are stitched by location after the
 first global placement, so scan_in and scan_out have no function in the

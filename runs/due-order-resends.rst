@@ -1,0 +1,108 @@
+Re-sends in due order and the re-closed layout
+==============================================
+
+A reading of release 1.0 (commit eacaac9) found the re-send bound missed
+inside its own condition, a request at 10 cycles behind its own target's
+re-send, a request condition that excluded ordinary traffic and sends that
+the bench left untimed (design review, section Re-send order and one
+traffic condition, rows P1 to P5). The bench cases were written first and
+run on release 1.0's RTL. The specification was changed (commits 1b9317c
+and 1c38190), the RTL followed (commit ec5a594), a review from the
+requirements and the changed specification before the RTL added rows N1
+to N6, the pipeline model was brought to the new rules, and the layout was
+closed again at the frozen outline.
+
+What changed
+------------
+
+- Re-sends are picked from a due-order queue of 256 target indices in two
+  lanes. A grant appends its target in the cycle after its port cycle when
+  R[t] holds a request that no credit covers, and a retry appends its
+  target when it reaches R[t] with its credit already there. Of the two in
+  one cycle the retry's entry goes first. The head is picked in every
+  cycle, or with the queue empty the entry of that cycle at once. This
+  replaces the round robin by target.
+- A request finds a credit only with R[t] empty (counting a retry that
+  reaches R[t] in its decision cycle) and no re-send of its target picked
+  in the cycle before. A request that would have waited behind its own
+  target joins W[t] instead, so the credited queue lost its hold counts,
+  and only its head can be free.
+- Both bounds rest on one condition on earliest cycles: any n consecutive
+  cycles hold the earliest cycles of at most n flits, or n + 1 in three
+  cycles or less, with S1 taking a request at most three cycles after
+  e0+1. The specification derives the re-send bound (6 cycles for a grant,
+  7 for a retry), the request bound (9) and the credited queue's limit of
+  two requests from it.
+- The synchronizer has a simulation model that resolves a cycle late,
+  which the bench selects (+sync_late). The synthesized netlist of
+  sync_cell is unchanged.
+
+Bench
+-----
+
+BENCH_PLACEHOLDER
+
+Layout
+------
+
+The same outline (298.08 x 149.04 um), floorplan, grid and flow settings
+as release 1.0. Only the RTL changed. Flow figures are the flow's own
+(placement parasitics before the tree, extracted after routing), and the
+sign-off rows come from ``signoff run --only slack,electrical`` on the
+routed layout (extraction and timing by sign-off, one session each mode
+and corner).
+
+=================================== ================ ================
+Figure                              release 1.0      commit ec5a594
+=================================== ================ ================
+cells, synthesis                    94,044           96,366
+registers, synthesis                22,472           23,898
+cell area, synthesis                17,625 um2       18,236 um2
+placed utilization (own check)      47.6%            49.5%
+placed WNS clk_mesh                 +57.0 ps         +38.9 ps
+placed WNS clk_agent                +361.0 ps        +368.9 ps
+global route, edges over capacity   0                0
+global route SS setup               +15.9 ps         +19.2 ps
+router violations                   0                0
+final SS setup (flow)               +26.0 ps         +35.0 ps
+final FF hold (flow)                +5.3 ps          +5.9 ps
+scan flops, 16 chains               22,466           23,892
+=================================== ================ ================
+
+Sign-off's extraction and timing, worst slack in ps:
+
+====== ======== ================== ==================
+mode   corner   setup, 1.0 / now   hold, 1.0 / now
+====== ======== ================== ==================
+func   SS       +50.0 / +52.0      +15.0 / +14.7
+func   TT       +184.7 / +190.7    +10.0 / +10.9
+func   FF       +240.1 / +243.0    +5.6 / +4.8
+shift  SS       +689.4 / +657.6    +15.0 / +14.7
+shift  TT       +797.4 / +778.1    +10.0 / +10.9
+shift  FF       +854.7 / +842.8    +5.6 / +4.8
+====== ======== ================== ==================
+
+The slack check passed 42 of 42 items and electrical 13 of 13. The worst
+setup path runs from a credit count into the request buffer's
+second-entry register, as before. The worst hold at FF is now inside the
+block, +4.8 ps on a scan path from the decision flit register into the
+first dequeue-queue entry. At the ports it improved: scan_in +7.2 ps
+(from +5.6) and the agent ingress +8.7 ps (from +6.4), by
+``flow/port_slack.py`` on the FF dump.
+
+``make check-clocks`` passed in all six sessions: every port register
+lies within 9.9 ps of its clock's mean (limit 50 ps on clk_mesh, 62.5 ps
+on clk_agent) and the worst clock-pin slew at TT is 43.3 ps. The scan
+shift run on the routed netlist shifted 23,892 flops through all 16
+chains (chain 0 1,043 flops, the others 1,523 or 1,524). ``make views``
+wrote the hand-off views, and their read-back agreed with the block's own
+timing within 0.69 ps.
+
+The due queue's write data fans out to 128 rows a lane, and synthesis
+leaves its buffers to layout. Placement lost 18 ps against release 1.0 at
+clk_mesh and the routed layout gained it back, so no setting of the flow
+changed.
+
+Not run on this layout: the whole sign-off, and with it DRC, LVS, IR and
+power at sign-off, the timing audit and the record check. The next
+release run covers them.
