@@ -10,15 +10,16 @@ const
   MAX_RETRIES: 1;      -- per request, so the mesh accepts every request in the end
   CREDITED_DEPTH: 4;
   DEQUEUE_ROOM: 4;     -- dequeue picks in flight plus dequeue queue entries
-  REQUEST_WAIT: 4;     -- last egress cycle after the decision within the request bound
-  HOLD_MAX: 3;
-  WINDOW: 5;           -- cycles of the request bound's re-send window
+  DUE_DEPTH: SLOTS;    -- one entry per retry slot, as in the RTL
+  REQUEST_SLACK: 4;    -- egress cycles after the decision within the request bound
+  HORIZON: 4;          -- cycles ahead whose earliest flits are partly known
 
 -- TYPES
 
 type
   target_t: 0..TARGETS-1;
   target_input_t: 0..TARGETS;  -- TARGETS means no input
+  arrival_t: 0..2*TARGETS;     -- request, request behind a write, 2*TARGETS none
   request_t: 0..REQUESTS-1;
   request_count_t: 0..REQUESTS;
   entry_t: 0..ENTRIES-1;
@@ -37,8 +38,11 @@ type
   credited_count_t: 0..CREDITED_DEPTH;
   dequeued_index_t: 0..DEQUEUE_ROOM-1;
   dequeued_count_t: 0..DEQUEUE_ROOM;
-  history_t: 1..WINDOW-1;
-  due_count_t: 0..2;           -- saturates
+  due_index_t: 0..DUE_DEPTH-1;
+  due_count_t: 0..DUE_DEPTH;
+  horizon_t: 1..HORIZON;
+  earliest_count_t: 0..3;      -- one request and two re-sends at most
+  excess_t: -1..2;             -- earliest cycles in one cycle, less one
 
   slot_state_t: enum { slot_free, slot_at_mesh, slot_retried, slot_resending };
   pick_kind_t: enum { pick_resend, pick_dequeue };
@@ -69,13 +73,19 @@ type
   credited_entry_t: record
     request: request_t;
     target: target_t;
-    hold: 0..HOLD_MAX;      -- egress cycles still held behind a re-send
-    age: 1..REQUEST_WAIT;   -- egress cycles since the decision
+    slack: 1..REQUEST_SLACK;  -- egress cycles left within the request bound
   end;
 
   dequeued_entry_t: record
     request: request_t;
     target: target_t;
+  end;
+
+  -- excess of the last cycles whose earliest flits are all known
+  window_t: record
+    before: -1..1;   -- cycle before the last
+    last: -1..1;
+    tail: -3..1;     -- largest sum over windows of three cycles or more
   end;
 
 -- STATE
@@ -85,6 +95,10 @@ var
   credit: array [target_t] of credit_t;
   waiting: array [target_t] of entry_list_t;
   retried: array [target_t] of slot_list_t;
+
+  -- due-order queue
+  due: array [due_index_t] of target_t;
+  due_count: due_count_t;
 
   -- request buffer
   entry_used: array [entry_t] of boolean;
@@ -109,15 +123,16 @@ var
   -- agent
   next_arrival: request_count_t;
   request_target: array [request_t] of target_t;
+  decided_last: boolean;   -- a flit was at the decision last cycle
 
   -- mesh
   credit_owed: array [target_t] of 0..SLOTS;
   retry_count: array [request_t] of retry_count_t;
 
   -- traffic condition
-  unpicked_due: array [target_t] of slot_count_t;  -- due last cycle, not picked
-  due_history: array [history_t] of due_count_t;   -- new dues, 1 = last cycle
-  resend_condition: boolean;
+  earliest: array [horizon_t] of earliest_count_t;  -- 1 = the cycle after next
+  window: window_t;
+  traffic_condition: boolean;
   request_condition: boolean;
 
   -- checker
@@ -125,6 +140,32 @@ var
   completed: array [request_t] of boolean;
   retry_stamp: array [request_t] of stamp_t;
   behind: array [request_t] of array [request_t] of boolean;  -- first send must follow re-send
+
+-- PROCEDURES FOR THE CONDITION
+
+-- Windows of up to three cycles may hold one earliest cycle more than their
+-- length, longer windows none. The window is left alone once it fails.
+procedure advance_window(var w: window_t; x: excess_t; var holds: boolean);
+var three: -3..4;
+var longer: -4..3;
+begin
+  three := w.before + w.last + x;
+  longer := w.tail + x;
+  if x > 1 | w.last + x > 1 | three > 1 | longer > 0 then
+    holds := false;
+  else
+    w.tail := three > longer ? three : longer;
+    w.before := w.last;
+    w.last := x;
+  end;
+end;
+
+procedure clear_window(var w: window_t);
+begin
+  w.before := -1;
+  w.last := -1;
+  w.tail := -3;
+end;
 
 -- FUNCTIONS
 
@@ -136,6 +177,31 @@ end;
 function slot_bank(s: slot_t): bank_t;
 begin
   return s % BANKS;
+end;
+
+function smaller(a: slot_count_t; b: credit_t): slot_count_t;
+begin
+  return a < b ? a : b;
+end;
+
+-- The condition can still hold if the flits already known for the next
+-- cycles fit it. With no further inputs nothing else arrives, so this is
+-- exact.
+function condition_can_hold(): boolean;
+var w: window_t;
+var holds: boolean;
+begin
+  if !traffic_condition then
+    return false;
+  end;
+  w := window;
+  holds := true;
+  for k: horizon_t do
+    if holds then
+      advance_window(w, earliest[k] - 1, holds);
+    end;
+  end;
+  return holds;
 end;
 
 function free_entry_exists(): boolean;
@@ -164,12 +230,31 @@ begin
   return seen[0] & seen[1];
 end;
 
-function two_targets_ready(): boolean;
+function resend_pick_due(credit_in: target_input_t): boolean;
+begin
+  if due_count > 0 then
+    return true;
+  end;
+  if credit_in < TARGETS then
+    return retried[credit_in].count > credit[credit_in];
+  end;
+  return false;
+end;
+
+function dequeue_ready(t: target_t): boolean;
+begin
+  return waiting[t].count > 0 & retried[t].count = 0 & credit[t] > 0;
+end;
+
+function two_targets_ready(credit_in: target_input_t): boolean;
 var n: 0..TARGETS;
 begin
+  if resend_pick_due(credit_in) then
+    return false;
+  end;
   n := 0;
   for t: target_t do
-    if credit[t] > 0 & (retried[t].count > 0 | waiting[t].count > 0) then
+    if dequeue_ready(t) then
       n := n + 1;
     end;
   end;
@@ -203,11 +288,6 @@ begin
     end;
   end;
   return true;
-end;
-
-function smaller(a: slot_count_t; b: credit_t): slot_count_t;
-begin
-  return a < b ? a : b;
 end;
 
 function dequeue_in_flight(t: target_t): boolean;
@@ -251,6 +331,20 @@ begin
   return false;
 end;
 
+function due_entries_of(t: target_t): due_count_t;
+var n: due_count_t;
+begin
+  n := 0;
+  for i: due_index_t do
+    if i < due_count then
+      if due[i] = t then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 -- Lowest free slot outside the bank that a re-send reads, preferred bank first.
 function send_slot(read_bank: bank_input_t; preferred: bank_t): slot_input_t;
 begin
@@ -268,7 +362,7 @@ end;
 function send_waits_for_bank(): boolean;
 begin
   if stage[1].valid & !stage[3].valid then
-    if stage[1].kind = pick_resend & credited[0].hold = 0 then
+    if stage[1].kind = pick_resend then
       return send_slot(slot_bank(stage[1].slot), 0) = SLOTS;
     end;
   end;
@@ -277,16 +371,11 @@ end;
 
 function dequeue_held_by_enqueue(): boolean;
 begin
-  if enqueue_first = ENTRIES then
+  if enqueue_first = ENTRIES | due_count > 0 then
     return false;
   end;
   for t: target_t do
-    if retried[t].count > 0 & credit[t] > 0 then
-      return false;
-    end;
-  end;
-  for t: target_t do
-    if waiting[t].count > 0 & retried[t].count = 0 & credit[t] > 0 then
+    if dequeue_ready(t) then
       if entry_bank(waiting[t].head) = entry_bank(enqueue_first) then
         return true;
       end;
@@ -455,6 +544,14 @@ begin
   undefine s.request;
 end;
 
+procedure clear_condition_history();
+begin
+  for k: horizon_t do
+    earliest[k] := 0;
+  end;
+  clear_window(window);
+end;
+
 procedure clear_state();
 begin
   for t: target_t do
@@ -466,8 +563,9 @@ begin
     undefine retried[t].tail;
     retried[t].count := 0;
     credit_owed[t] := 0;
-    unpicked_due[t] := 0;
   end;
+  undefine due;
+  due_count := 0;
   for e: entry_t do
     entry_used[e] := false;
     undefine entry_request[e];
@@ -489,10 +587,9 @@ begin
   undefine dequeued;
   dequeued_count := 0;
   next_arrival := 0;
-  for h: history_t do
-    due_history[h] := 0;
-  end;
-  resend_condition := true;
+  decided_last := false;
+  clear_condition_history();
+  traffic_condition := true;
   request_condition := true;
   for r: request_t do
     undefine request_target[r];
@@ -506,8 +603,26 @@ begin
   end;
 end;
 
+procedure append_due(t: target_t);
+begin
+  assert due_count < DUE_DEPTH "due queue overflow";
+  due[due_count] := t;
+  due_count := due_count + 1;
+end;
+
+procedure pop_due();
+begin
+  for i: due_index_t do
+    if i + 1 < due_count then
+      due[i] := due[i + 1];
+    end;
+  end;
+  due_count := due_count - 1;
+  undefine due[due_count];
+end;
+
 -- A first send committed now must leave after every re-send of its target
--- whose retry has reached R[t], including the one picked in this cycle.
+-- whose retry has reached R[t].
 procedure commit_first_send(r: request_t; t: target_t);
 begin
   for q: request_t do
@@ -650,12 +765,14 @@ begin
 end;
 
 -- ONE CLOCK CYCLE
--- Inputs are the request at the decision, one registered credit return and
--- one registered response, all of which take effect at the cycle's end. The
--- choices stand for the round-robin pointers, the retry bank alternation and
--- the enqueue's bank preference.
+-- Inputs are the request at the decision, the credit return registered at
+-- this cycle's start (g1) and the response registered there. A re-send may
+-- spend the credit in this cycle, the count and the decision see it from
+-- the next. The retry reaches R[t] at this cycle's end. The choices stand for
+-- the dequeue round robin, the retry bank alternation and the enqueue's
+-- bank preference.
 
-ruleset arrival: target_input_t;
+ruleset arrival: arrival_t;
         credit_in: target_input_t;
         response_slot: slot_input_t;
         response: response_t;
@@ -663,25 +780,30 @@ ruleset arrival: target_input_t;
         slot_preference: bank_t;
         entry_preference: bank_t do
   rule "cycle"
-    (arrival = TARGETS & entry_preference = 0
-     | arrival < TARGETS & next_arrival < REQUESTS & free_entry_exists()
+    (arrival = 2 * TARGETS & entry_preference = 0
+     | arrival < 2 * TARGETS & next_arrival < REQUESTS & free_entry_exists()
+       & (arrival < TARGETS | !decided_last & request_condition)
        & (entry_preference = 0 | free_entries_in_both_banks()))
-    & (schedule_first = 0 | two_targets_ready())
+    & (schedule_first = 0 | two_targets_ready(credit_in))
     & (slot_preference = 0 | send_may_take_either_bank())
     & (credit_in = TARGETS | credit_owed[credit_in] > 0)
     & (response_slot = SLOTS & response = accept
        | response_slot < SLOTS & slot_state[response_slot] = slot_at_mesh
          & (response = accept | retry_count[slot_request[response_slot]] < MAX_RETRIES))
   ==>
-  var available: array [target_t] of 0..LIMIT+1;
-  var due: array [target_t] of slot_count_t;
-  var new_due: 0..TARGETS*SLOTS;
-  var window_due: 0..TARGETS*SLOTS+2*(WINDOW-1);
+  var covered: array [target_t] of slot_count_t;
+  var spent: array [target_t] of 0..2;
+  var carried: due_count_t;
+  var resend_late: boolean;
+  var request_late: boolean;
+  var written: boolean;
+  var arrival_target: target_input_t;
+  var holds: boolean;
+  var later_earliest: earliest_count_t;
   var picked: boolean;
   var pick: pick_stage_t;
   var t: target_t;
   var r: request_t;
-  var found: boolean;
   var to_credited: boolean;
   var new_credited: credited_entry_t;
   var appended: boolean;
@@ -689,58 +811,48 @@ ruleset arrival: target_input_t;
   var read_bank: bank_input_t;
   var slot: slot_input_t;
   var sent: boolean;
-  var from_dequeued: boolean;
-  var from_capture: boolean;
   var capture_left: boolean;
   var read_entry: entry_t;
   var response_target: target_t;
   var retry_appended: boolean;
   var stamp: 1..REQUESTS+1;
   begin
-    -- RE-SENDS DUE
-    -- A re-send is due once its retry is in R[t] and C[t] holds a credit
-    -- for it, credits serving retried requests in order.
-    new_due := 0;
+    -- RETRIED REQUESTS WITH A CREDIT
     for u: target_t do
-      due[u] := smaller(retried[u].count, credit[u]);
-      assert due[u] >= unpicked_due[u] "credit of a retried request taken";
-      new_due := new_due + due[u] - unpicked_due[u];
+      covered[u] := smaller(retried[u].count, credit[u]);
+      spent[u] := 0;
     end;
 
-    -- TRAFFIC CONDITION
-    if new_due + due_history[1] > 2 then
-      resend_condition := false;
-    end;
-    window_due := new_due;
-    for h: history_t do
-      window_due := window_due + due_history[h];
-    end;
-    if window_due > 1 | !resend_condition then
-      request_condition := false;
-    end;
-
-    for u: target_t do
-      available[u] := credit[u];
+    -- DUE QUEUE, GRANT
+    -- The last earliest count holds only the entry of this cycle's retry, so
+    -- every entry ahead of it was pickable in an earlier cycle. Of those only
+    -- the head can still be picked within the bound.
+    carried := due_count - earliest[HORIZON];
+    resend_late := carried > 1;
+    later_earliest := 0;
+    if credit_in < TARGETS then
+      if retried[credit_in].count > credit[credit_in] then
+        append_due(credit_in);
+        earliest[HORIZON] := earliest[HORIZON] + 1;
+      end;
     end;
 
     -- SCHEDULER, RE-SEND
     picked := false;
     clear_stage(pick);
-    for i: target_t do
-      t := (schedule_first + i) % TARGETS;
-      if !picked & retried[t].count > 0 & available[t] > 0 then
-        picked := true;
-        pick.valid := true;
-        pick.kind := pick_resend;
-        pick.target := t;
-        pick.slot := retried[t].head;
-      end;
-    end;
-
-    for u: target_t do
-      if resend_condition & unpicked_due[u] > 0 then
-        assert picked & pick.target = u "re-send picked later than its bound";
-      end;
+    if due_count > 0 then
+      t := due[0];
+      assert retried[t].count > 0
+             & credit[t] + (credit_in = t ? 1 : 0) > 0 "due queue head cannot be picked";
+      picked := true;
+      pick.valid := true;
+      pick.kind := pick_resend;
+      pick.target := t;
+      pick.slot := retried[t].head;
+      pop_due();
+      assert slot_state[pick.slot] = slot_retried "re-send of a slot that was not retried";
+      slot_state[pick.slot] := slot_resending;
+      spent[t] := spent[t] + 1;
     end;
 
     -- SCHEDULER, DEQUEUE
@@ -749,54 +861,42 @@ ruleset arrival: target_input_t;
     if !picked & dequeue_path_count() < DEQUEUE_ROOM then
       for i: target_t do
         t := (schedule_first + i) % TARGETS;
-        if !picked & waiting[t].count > 0 & retried[t].count = 0 & available[t] > 0 then
+        if !picked & dequeue_ready(t) then
           if enqueue_first = ENTRIES | entry_bank(waiting[t].head) != entry_bank(enqueue_first) then
             picked := true;
             pick.valid := true;
             pick.kind := pick_dequeue;
             pick.target := t;
             pick.entry := waiting[t].head;
+            spent[t] := spent[t] + 1;
+            commit_first_send(entry_request[pick.entry], t);
           end;
         end;
       end;
     end;
 
-    if picked then
-      available[pick.target] := available[pick.target] - 1;
-      if pick.kind = pick_resend then
-        assert slot_state[pick.slot] = slot_retried "re-send of a slot that was not retried";
-        slot_state[pick.slot] := slot_resending;
-      else
-        commit_first_send(entry_request[pick.entry], pick.target);
-      end;
-    end;
-
     -- CREDIT DECISION
+    -- R[t] already holds a retry that reaches it in this cycle.
     to_credited := false;
     appended := false;
-    if arrival < TARGETS then
-      t := arrival;
+    written := arrival >= TARGETS & arrival < 2 * TARGETS;
+    arrival_target := arrival < 2 * TARGETS ? arrival % TARGETS : TARGETS;
+    if arrival_target < TARGETS then
+      t := arrival_target;
       r := next_arrival;
       request_target[r] := t;
       next_arrival := next_arrival + 1;
       if waiting[t].count = 0 & !dequeue_in_flight(t)
-         & (retried[t].count = 0 | retried[t].count = 1 & picked & pick.kind = pick_resend & pick.target = t)
-         & available[t] > 0
+         & retried[t].count = 0 & !resend_stage_of(1, t)
+         & credit[t] > 0
          & credited_count < CREDITED_DEPTH then
-        available[t] := available[t] - 1;
+        spent[t] := spent[t] + 1;
         to_credited := true;
         new_credited.request := r;
         new_credited.target := t;
-        new_credited.age := 1;
-        if picked & pick.kind = pick_resend & pick.target = t then
-          new_credited.hold := 3;
-        elsif resend_stage_of(1, t) then
-          new_credited.hold := 2;
-        elsif resend_stage_of(2, t) then
-          new_credited.hold := 1;
-        else
-          new_credited.hold := 0;
-        end;
+        -- A request right behind another may have shown with it and left
+        -- S1 a cycle late, which takes a cycle off its bound.
+        new_credited.slack := decided_last | written ? REQUEST_SLACK - 1 : REQUEST_SLACK;
         commit_first_send(r, t);
       else
         for pass: 0..1 do
@@ -811,6 +911,25 @@ ruleset arrival: target_input_t;
         entry_used[append_entry] := true;
         entry_request[append_entry] := r;
       end;
+    end;
+
+    -- TRAFFIC CONDITION, NEXT CYCLE
+    -- Every flit with its earliest cycle in the next cycle is known now. A
+    -- request behind a write adds the write, decided in the cycle before.
+    if traffic_condition then
+      if written then
+        earliest[1] := earliest[1] + 1;
+      end;
+      holds := true;
+      advance_window(window, earliest[1] - 1, holds);
+      if !holds then
+        traffic_condition := false;
+        request_condition := false;
+      end;
+    end;
+
+    for u: target_t do
+      assert spent[u] < 2 "credit count spent twice in one cycle";
     end;
 
     -- EGRESS
@@ -828,8 +947,6 @@ ruleset arrival: target_input_t;
     end;
 
     sent := false;
-    from_dequeued := false;
-    from_capture := false;
     capture_left := false;
     if stage[3].valid then
       capture_left := stage[3].kind = pick_dequeue;
@@ -839,18 +956,16 @@ ruleset arrival: target_input_t;
       end;
     end;
     if !sent & slot < SLOTS & credited_count > 0 then
-      if credited[0].hold = 0 then
-        assert slot_bank(slot) != read_bank "retry bank read and written in one cycle";
-        inject_first(credited[0].request, credited[0].target, slot);
-        for i: credited_index_t do
-          if i + 1 < credited_count then
-            credited[i] := credited[i + 1];
-          end;
+      assert slot_bank(slot) != read_bank "retry bank read and written in one cycle";
+      inject_first(credited[0].request, credited[0].target, slot);
+      for i: credited_index_t do
+        if i + 1 < credited_count then
+          credited[i] := credited[i + 1];
         end;
-        credited_count := credited_count - 1;
-        undefine credited[credited_count];
-        sent := true;
       end;
+      credited_count := credited_count - 1;
+      undefine credited[credited_count];
+      sent := true;
     end;
     if !sent & slot < SLOTS & dequeued_count > 0 then
       assert slot_bank(slot) != read_bank "retry bank read and written in one cycle";
@@ -877,22 +992,23 @@ ruleset arrival: target_input_t;
     end;
 
     -- REQUEST BOUND
+    request_late := false;
     for i: credited_index_t do
       if i < credited_count then
         if request_condition then
-          assert credited[i].age < REQUEST_WAIT "credited request later than its bound";
-          credited[i].age := credited[i].age + 1;
+          if credited[i].slack = 1 then
+            request_late := true;
+          else
+            credited[i].slack := credited[i].slack - 1;
+          end;
         else
-          undefine credited[i].age;
-        end;
-        if credited[i].hold > 0 then
-          credited[i].hold := credited[i].hold - 1;
+          undefine credited[i].slack;
         end;
       end;
     end;
     if to_credited then
       if !request_condition then
-        undefine new_credited.age;
+        undefine new_credited.slack;
       end;
       credited[credited_count] := new_credited;
       credited_count := credited_count + 1;
@@ -915,7 +1031,7 @@ ruleset arrival: target_input_t;
     for u: target_t do
       update_waiting(u,
                      picked & pick.kind = pick_dequeue & pick.target = u,
-                     appended & arrival = u,
+                     appended & arrival_target = u,
                      appended ? append_entry : 0);
     end;
 
@@ -953,23 +1069,53 @@ ruleset arrival: target_input_t;
     end;
 
     -- CREDIT COUNT
+    for u: target_t do
+      assert credit[u] + (credit_in = u ? 1 : 0) >= spent[u] "credit spent that the count does not hold";
+      assert credit[u] + (credit_in = u ? 1 : 0) - spent[u] <= LIMIT "credit overflow";
+      credit[u] := credit[u] + (credit_in = u ? 1 : 0) - spent[u];
+    end;
     if credit_in < TARGETS then
-      assert available[credit_in] < LIMIT "credit overflow";
-      available[credit_in] := available[credit_in] + 1;
       credit_owed[credit_in] := credit_owed[credit_in] - 1;
     end;
-    for u: target_t do
-      credit[u] := available[u];
+
+    -- DUE QUEUE, RETRY
+    -- The RTL appends in the cycle in which the retry reaches R[t]. The
+    -- model appends at the end of this cycle and marks the entry, which
+    -- puts it ahead of the grant's entry of that cycle as the RTL does.
+    if retry_appended then
+      if credit[response_target] >= retried[response_target].count then
+        append_due(response_target);
+        later_earliest := 1;
+      end;
     end;
 
-    -- DUE HISTORY
+    -- No first send takes the credit of a retried request.
     for u: target_t do
-      unpicked_due[u] := due[u] - ((picked & pick.kind = pick_resend & pick.target = u) ? 1 : 0);
+      assert smaller(retried[u].count, credit[u]) + (picked & pick.kind = pick_resend & pick.target = u ? 1 : 0)
+             >= covered[u] "credit of a retried request taken";
     end;
-    for h := WINDOW - 1 to 2 by -1 do
-      due_history[h] := request_condition ? due_history[h - 1] : 0;
+
+    -- TRAFFIC CONDITION, LATER CYCLES
+    -- A flit of the request stream can show two cycles after its decision,
+    -- a re-send four cycles after it can first be picked.
+    if arrival_target < TARGETS & traffic_condition then
+      earliest[2] := earliest[2] + 1;
     end;
-    due_history[1] := resend_condition ? (new_due > 2 ? 2 : new_due) : 0;
+    for k := 1 to HORIZON - 1 do
+      earliest[k] := earliest[k + 1];
+    end;
+    earliest[HORIZON] := later_earliest;
+
+    if condition_can_hold() then
+      assert !resend_late "re-send picked later than its bound";
+      if request_condition then
+        assert !request_late "credited request later than its bound";
+      end;
+    end;
+    if !traffic_condition then
+      clear_condition_history();
+    end;
+    decided_last := arrival_target < TARGETS & request_condition;
 
     -- PIPELINE ADVANCE
     stage[3] := stage[2];
@@ -999,7 +1145,7 @@ begin
     assert slot_state[s] = slot_free "retry slot leaked";
   end;
   assert !stage[1].valid & !stage[2].valid & !stage[3].valid "pipeline not empty after quiescence";
-  assert credited_count = 0 & dequeued_count = 0 "queue not empty after quiescence";
+  assert credited_count = 0 & dequeued_count = 0 & due_count = 0 "queue not empty after quiescence";
   clear_state();
 end;
 
@@ -1038,19 +1184,31 @@ invariant "credit conservation"
 invariant "dequeue path within its room"
   dequeue_path_count() <= DEQUEUE_ROOM;
 
-invariant "credited queue within three requests under the traffic condition"
-  request_condition -> credited_count <= 3;
+-- Between cycles the count holds the grants up to g2 and R[t] the retries
+-- that reach it in the next cycle, both of which have their entries by then.
+invariant "due queue holds one entry per retried request with its credit"
+  forall t: target_t do
+    due_entries_of(t) = smaller(retried[t].count, credit[t])
+  end;
+
+invariant "due queue head can be picked"
+  due_count > 0 -> retried[due[0]].count > 0 & credit[due[0]] > 0;
+
+invariant "credited queue within two requests under the traffic condition"
+  condition_can_hold() -> credited_count <= 2;
 
 -- COLLISIONS REACHED
 -- Each must be hit, so a change that makes a collision unreachable fails.
 
-cover "credited request and re-send of its target spend in one cycle"
-  exists i: credited_index_t do
-    i < credited_count & credited[i].hold = HOLD_MAX
-  end;
+cover "credited request beside a re-send of its target picked two cycles before"
+  stage[3].valid & stage[3].kind = pick_resend
+  & exists i: credited_index_t do
+      i < credited_count & credited[i].target = stage[3].target
+    end;
 
-cover "credited request held behind a re-send of its target"
-  credited_count > 0 & credited[0].hold > 0;
+cover "request to W[t] behind a re-send of its target picked the cycle before"
+  enqueue_first != ENTRIES & resend_stage_of(2, request_target[entry_request[enqueue_first]])
+  & waiting[request_target[entry_request[enqueue_first]]].count = 1;
 
 cover "send waits for the bank that no re-send reads"
   credited_count > 0 & send_waits_for_bank();
@@ -1069,10 +1227,14 @@ cover "dequeue queue holds a flit"
 cover "credited queue holds two requests"
   credited_count >= 2;
 
+-- The third cycle ahead holds only re-sends, those pickable in this cycle.
+cover "retry and grant make re-sends pickable in one cycle"
+  earliest[3] = 2;
+
 cover "due re-send left to the next cycle"
-  resend_condition & exists t: target_t do unpicked_due[t] > 0 end;
+  condition_can_hold() & due_count > earliest[HORIZON];
 
 cover "credited request at its bound"
-  request_condition & exists i: credited_index_t do
-    i < credited_count & credited[i].age = REQUEST_WAIT
+  request_condition & condition_can_hold() & exists i: credited_index_t do
+    i < credited_count & credited[i].slack = 1
   end;
