@@ -81,6 +81,11 @@ type
     target: target_t;
   end;
 
+  due_entry_t: record
+    target: target_t;
+    waited: boolean;   -- pickable in an earlier cycle
+  end;
+
   -- excess of the last cycles whose earliest flits are all known
   window_t: record
     before: -1..1;   -- cycle before the last
@@ -97,7 +102,7 @@ var
   retried: array [target_t] of slot_list_t;
 
   -- due-order queue
-  due: array [due_index_t] of target_t;
+  due: array [due_index_t] of due_entry_t;
   due_count: due_count_t;
 
   -- request buffer
@@ -337,7 +342,7 @@ begin
   n := 0;
   for i: due_index_t do
     if i < due_count then
-      if due[i] = t then
+      if due[i].target = t then
         n := n + 1;
       end;
     end;
@@ -550,6 +555,11 @@ begin
     earliest[k] := 0;
   end;
   clear_window(window);
+  for i: due_index_t do
+    if i < due_count then
+      due[i].waited := false;
+    end;
+  end;
 end;
 
 procedure clear_state();
@@ -606,7 +616,8 @@ end;
 procedure append_due(t: target_t);
 begin
   assert due_count < DUE_DEPTH "due queue overflow";
-  due[due_count] := t;
+  due[due_count].target := t;
+  due[due_count].waited := false;
   due_count := due_count + 1;
 end;
 
@@ -793,7 +804,6 @@ ruleset arrival: arrival_t;
   ==>
   var covered: array [target_t] of slot_count_t;
   var spent: array [target_t] of 0..2;
-  var carried: due_count_t;
   var resend_late: boolean;
   var request_late: boolean;
   var written: boolean;
@@ -824,11 +834,6 @@ ruleset arrival: arrival_t;
     end;
 
     -- DUE QUEUE, GRANT
-    -- The last earliest count holds only the entry of this cycle's retry, so
-    -- every entry ahead of it was pickable in an earlier cycle. Of those only
-    -- the head can still be picked within the bound.
-    carried := due_count - earliest[HORIZON];
-    resend_late := carried > 1;
     later_earliest := 0;
     if credit_in < TARGETS then
       if retried[credit_in].count > credit[credit_in] then
@@ -841,7 +846,7 @@ ruleset arrival: arrival_t;
     picked := false;
     clear_stage(pick);
     if due_count > 0 then
-      t := due[0];
+      t := due[0].target;
       assert retried[t].count > 0
              & credit[t] + (credit_in = t ? 1 : 0) > 0 "due queue head cannot be picked";
       picked := true;
@@ -853,6 +858,17 @@ ruleset arrival: arrival_t;
       assert slot_state[pick.slot] = slot_retried "re-send of a slot that was not retried";
       slot_state[pick.slot] := slot_resending;
       spent[t] := spent[t] + 1;
+    end;
+
+    -- An entry that was pickable last cycle must have gone now.
+    resend_late := false;
+    for i: due_index_t do
+      if i < due_count then
+        if due[i].waited then
+          resend_late := true;
+        end;
+        due[i].waited := traffic_condition;
+      end;
     end;
 
     -- SCHEDULER, DEQUEUE
@@ -1192,7 +1208,7 @@ invariant "due queue holds one entry per retried request with its credit"
   end;
 
 invariant "due queue head can be picked"
-  due_count > 0 -> retried[due[0]].count > 0 & credit[due[0]] > 0;
+  due_count > 0 -> retried[due[0].target].count > 0 & credit[due[0].target] > 0;
 
 invariant "credited queue within two requests under the traffic condition"
   condition_can_hold() -> credited_count <= 2;
@@ -1232,7 +1248,9 @@ cover "retry and grant make re-sends pickable in one cycle"
   earliest[3] = 2;
 
 cover "due re-send left to the next cycle"
-  condition_can_hold() & due_count > earliest[HORIZON];
+  condition_can_hold() & exists i: due_index_t do
+    i < due_count & due[i].waited
+  end;
 
 cover "credited request at its bound"
   request_condition & condition_can_hold() & exists i: credited_index_t do
