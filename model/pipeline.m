@@ -12,7 +12,7 @@ const
   DEQUEUE_ROOM: 4;     -- dequeue picks in flight plus dequeue queue entries
   DUE_DEPTH: SLOTS;    -- one entry per retry slot, as in the RTL
   REQUEST_SLACK: 4;    -- egress cycles after the decision within the request bound
-  HORIZON: 4;          -- cycles ahead whose earliest flits are partly known
+  HORIZON: 3;          -- cycles ahead whose earliest flits are partly known
 
 -- TYPES
 
@@ -81,11 +81,6 @@ type
     target: target_t;
   end;
 
-  due_entry_t: record
-    target: target_t;
-    waited: boolean;   -- pickable in an earlier cycle
-  end;
-
   -- excess of the last cycles whose earliest flits are all known
   window_t: record
     before: -1..1;   -- cycle before the last
@@ -102,7 +97,7 @@ var
   retried: array [target_t] of slot_list_t;
 
   -- due-order queue
-  due: array [due_index_t] of due_entry_t;
+  due: array [due_index_t] of target_t;
   due_count: due_count_t;
 
   -- request buffer
@@ -136,6 +131,7 @@ var
 
   -- traffic condition
   earliest: array [horizon_t] of earliest_count_t;  -- 1 = the cycle after next
+  pickable_left: array [target_t] of slot_count_t;  -- re-sends pickable before, not picked
   window: window_t;
   traffic_condition: boolean;
   request_condition: boolean;
@@ -184,9 +180,20 @@ begin
   return s % BANKS;
 end;
 
-function smaller(a: slot_count_t; b: credit_t): slot_count_t;
+function smaller(a: slot_count_t; b: 0..LIMIT+1): slot_count_t;
 begin
   return a < b ? a : b;
+end;
+
+-- Re-sends that can be picked next cycle without a further grant
+function pickable_next(): 0..TARGETS*SLOTS;
+var n: 0..TARGETS*SLOTS;
+begin
+  n := 0;
+  for t: target_t do
+    n := n + smaller(retried[t].count, credit[t]) - pickable_left[t];
+  end;
+  return n;
 end;
 
 -- The condition can still hold if the flits already known for the next
@@ -205,6 +212,9 @@ begin
     if holds then
       advance_window(w, earliest[k] - 1, holds);
     end;
+  end;
+  if holds then
+    advance_window(w, pickable_next() - 1, holds);
   end;
   return holds;
 end;
@@ -342,7 +352,7 @@ begin
   n := 0;
   for i: due_index_t do
     if i < due_count then
-      if due[i].target = t then
+      if due[i] = t then
         n := n + 1;
       end;
     end;
@@ -555,10 +565,8 @@ begin
     earliest[k] := 0;
   end;
   clear_window(window);
-  for i: due_index_t do
-    if i < due_count then
-      due[i].waited := false;
-    end;
+  for t: target_t do
+    pickable_left[t] := 0;
   end;
 end;
 
@@ -616,8 +624,7 @@ end;
 procedure append_due(t: target_t);
 begin
   assert due_count < DUE_DEPTH "due queue overflow";
-  due[due_count].target := t;
-  due[due_count].waited := false;
+  due[due_count] := t;
   due_count := due_count + 1;
 end;
 
@@ -809,7 +816,8 @@ ruleset arrival: arrival_t;
   var written: boolean;
   var arrival_target: target_input_t;
   var holds: boolean;
-  var later_earliest: earliest_count_t;
+  var pickable: array [target_t] of slot_count_t;
+  var resend_earliest: earliest_count_t;
   var picked: boolean;
   var pick: pick_stage_t;
   var t: target_t;
@@ -833,12 +841,23 @@ ruleset arrival: arrival_t;
       spent[u] := 0;
     end;
 
+    -- RE-SENDS PICKABLE
+    -- Counted from the port's events apart from the due queue: the k-th
+    -- request of R[t] can be picked once C[t], with a grant at g1, is at
+    -- least k.
+    resend_earliest := 0;
+    for u: target_t do
+      pickable[u] := smaller(retried[u].count, credit[u] + (credit_in = u ? 1 : 0));
+      if traffic_condition then
+        assert pickable[u] >= pickable_left[u] "pickable re-sends fell without a pick";
+        resend_earliest := resend_earliest + pickable[u] - pickable_left[u];
+      end;
+    end;
+
     -- DUE QUEUE, GRANT
-    later_earliest := 0;
     if credit_in < TARGETS then
       if retried[credit_in].count > credit[credit_in] then
         append_due(credit_in);
-        earliest[HORIZON] := earliest[HORIZON] + 1;
       end;
     end;
 
@@ -846,7 +865,7 @@ ruleset arrival: arrival_t;
     picked := false;
     clear_stage(pick);
     if due_count > 0 then
-      t := due[0].target;
+      t := due[0];
       assert retried[t].count > 0
              & credit[t] + (credit_in = t ? 1 : 0) > 0 "due queue head cannot be picked";
       picked := true;
@@ -860,15 +879,13 @@ ruleset arrival: arrival_t;
       spent[t] := spent[t] + 1;
     end;
 
-    -- An entry that was pickable last cycle must have gone now.
+    -- A re-send that was pickable last cycle must go now.
     resend_late := false;
-    for i: due_index_t do
-      if i < due_count then
-        if due[i].waited then
-          resend_late := true;
-        end;
-        due[i].waited := traffic_condition;
+    for u: target_t do
+      if pickable_left[u] > (picked & pick.kind = pick_resend & pick.target = u ? 1 : 0) then
+        resend_late := true;
       end;
+      pickable_left[u] := pickable[u] - (picked & pick.kind = pick_resend & pick.target = u ? 1 : 0);
     end;
 
     -- SCHEDULER, DEQUEUE
@@ -1101,7 +1118,6 @@ ruleset arrival: arrival_t;
     if retry_appended then
       if credit[response_target] >= retried[response_target].count then
         append_due(response_target);
-        later_earliest := 1;
       end;
     end;
 
@@ -1120,7 +1136,7 @@ ruleset arrival: arrival_t;
     for k := 1 to HORIZON - 1 do
       earliest[k] := earliest[k + 1];
     end;
-    earliest[HORIZON] := later_earliest;
+    earliest[HORIZON] := resend_earliest;
 
     if condition_can_hold() then
       assert !resend_late "re-send picked later than its bound";
@@ -1208,7 +1224,7 @@ invariant "due queue holds one entry per retried request with its credit"
   end;
 
 invariant "due queue head can be picked"
-  due_count > 0 -> retried[due[0].target].count > 0 & credit[due[0].target] > 0;
+  due_count > 0 -> retried[due[0]].count > 0 & credit[due[0]] > 0;
 
 invariant "credited queue within two requests under the traffic condition"
   condition_can_hold() -> credited_count <= 2;
@@ -1243,14 +1259,13 @@ cover "dequeue queue holds a flit"
 cover "credited queue holds two requests"
   credited_count >= 2;
 
--- The third cycle ahead holds only re-sends, those pickable in this cycle.
+-- The last count holds only re-sends, those that became pickable in the
+-- cycle just taken.
 cover "retry and grant make re-sends pickable in one cycle"
-  earliest[3] = 2;
+  earliest[HORIZON] = 2;
 
 cover "due re-send left to the next cycle"
-  condition_can_hold() & exists i: due_index_t do
-    i < due_count & due[i].waited
-  end;
+  condition_can_hold() & exists t: target_t do pickable_left[t] > 0 end;
 
 cover "credited request at its bound"
   request_condition & condition_can_hold() & exists i: credited_index_t do
