@@ -1113,8 +1113,8 @@ ruleset arrival: arrival_t;
 
     -- DUE QUEUE, RETRY
     -- The RTL appends in the cycle in which the retry reaches R[t]. The
-    -- model appends at the end of this cycle and marks the entry, which
-    -- puts it ahead of the grant's entry of that cycle as the RTL does.
+    -- model appends at the end of this cycle, which puts the entry ahead of
+    -- the grant's entry of that cycle as the RTL does.
     if retry_appended then
       if credit[response_target] >= retried[response_target].count then
         append_due(response_target);
