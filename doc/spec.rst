@@ -1170,26 +1170,33 @@ when it goes untimed, so no directed case passes by leaving the condition.
 The credit and retry protocol is model-checked in Murphi before its RTL.
 model/message holds the port, the mesh, two targets and two requests, and
 delivers a credit and a retry for one target in either order and in the
-same step, with a credit limit of 2. model/pipeline follows credit_ctrl
+same step, with a credit limit of 2. It has no timing, so re-sends of
+different targets go in every order. model/pipeline follows credit_ctrl
 cycle by cycle at the timing of sections Sends and the egress and Credits
 and retries, with two targets, three requests, a credit limit of 2, three
 request-buffer entries and three retry slots over two banks. It holds the
-lists with their same-cycle pop and append, the credited queue with its
-hold behind a re-send of the same target, a request and a re-send of one
-target spending in one cycle, re-sends first, the dequeue path with its
-queue, the egress order, sends taking their slot in the bank that no
-re-send reads, and the pick kept off the bank of the last enqueue. Both
-models check no loss, no duplicate, per-target order and no deadlock, under
-the mesh's promise of one grant per retry. The pipeline model also checks
+lists with their same-cycle pop and append, the due queue with the grant's
+append at g1 and the retry's where it reaches R[t], the retry's entry
+first, the credit decision with R[t] counted with the entering retry and
+the re-send picked in the cycle before, the dequeue path with its queue,
+the egress order, sends taking their slot in the bank that no re-send
+reads, and the pick kept off the bank of the last enqueue. Both models
+check no loss, no duplicate, per-target order and no deadlock, under the
+mesh's promise of one grant per retry. The pipeline model also checks
 credit conservation, both bank rules, that a first send leaves after every
-re-send of its target whose retry reached R[t] before the send's
-commitment, and both latency bounds while the traffic condition holds. It
-leaves out the front end, configuration packets, responses and the
-response queue, the reserved rows and the enqueue's bank preference, the
-RTL's pop one cycle after the pick, full queues (they take four requests)
-and starvation. The testbench alone covers these, stream order with
-responses, and the bounds with more flits in flight than three requests
-can give.
+re-send of its target whose retry reached R[t] by the send's commitment,
+that no count is spent twice in one cycle, and that the due queue holds
+exactly one entry for each request of R[t] that has its credit, fits its
+capacity and can always pick its head. While the traffic condition of
+section Latency bounds holds, it checks both latency bounds (a request
+that left S1 a cycle late included) and a credited queue of at most two
+requests. At its size the due queue holds at most two entries. It leaves
+out the front end (a configuration write appears only as the flit before a
+request), responses and the response queue, the reserved rows and the
+enqueue's bank preference, the RTL's pop one cycle after the pick, full
+queues (they take four requests) and starvation. The testbench alone
+covers these, stream order with responses, and the bounds with more flits
+in flight than three requests can give.
 
 
 Estimates
