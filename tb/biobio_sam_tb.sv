@@ -10,7 +10,7 @@ module biobio_sam_tb;
   localparam int INGRESS_FIFO_ENTRIES = 8;
 
   // The synchronized pointer shows a flit at the second clk_mesh edge after
-  // its accepting clk_agent edge (e0), and its decision is in e0+4
+  // its accepting clk_agent edge (e0), or at the third when it resolves late
   localparam int SYNCHRONIZER_EDGES = 2;
   localparam int MESH_RESET_ACTED_EDGES = 4;   // synchronizer, registered copy, register, one spare
   localparam int AGENT_RESET_ACTED_EDGES = 2;  // synchronizer flops
