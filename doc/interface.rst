@@ -556,7 +556,9 @@ correct and the testbench must accept both.
        the re-send within the request latency limit. At offsets 1 and 2
        the re-send was picked in the cycle before the decision or the
        retry reaches R[t] in it, so the request joins W[t] and leaves
-       after the re-send, with no bound.
+       after the re-send, with no bound. The offsets assume the decision
+       at e0 + 4. When S1 takes the request a cycle late, its decision and
+       these outcomes move one cycle later (W[t] at offsets 2 and 3).
    * - A new request for t while R[t] holds a retried request that has no
        credit yet
      - The request joins W[t] and leaves after the re-send. It found no

@@ -40,7 +40,50 @@ What changed
 Bench
 -----
 
-BENCH_PLACEHOLDER
+The cases were written from the specification and run on release 1.0's
+RTL and on the RTL of ec5a594, in sign-off's Verilator build
+(runs/bench-findings.rst, section Due-order re-sends and one traffic
+condition, has every case and count):
+
+=================================================== ==================== ====================
+Case                                                release 1.0          ec5a594
+=================================================== ==================== ====================
+retry of target 0 with its credit, grants for 10,   target 10 last, 8    order 0, 10, 1, 2;
+1 and 2 in the three cycles after                   cycles after due     6 cycles
+the same with grants for 3 to 9 one a cycle         target 10 at 15      6 cycles
+due order of every re-send pair whose credit is     106 pairs out of     none
+known (+test=retry)                                 order
+due-queue walk, 40 bursts (+test=retry)             280 pairs out of     pass
+                                                    order
+re-send bound in +test=retry and random seeds 2, 3  up to 23 cycles      7 at worst
+R7 window behind a flit shown in the same cycle,    held, 9 and 10       joins W[t], after
+offsets 2 and 3                                     cycles               the re-send
+credited request behind an S1 backlog, re-sends     9 and 8 cycles       9 and 8 cycles
+two or three cycles apart
+read reply behind an older credited request while   pass                 pass, and catches
+8 to 14 re-sends fill the egress                                         mutant 9
+stream order of every response (random seed 3)      8 responses passed   pass
+                                                    a held request
+=================================================== ==================== ====================
+
+On the RTL of ec5a594 all 12 runs pass, no send is left untimed inside
+the condition, and the credited queue never holds more than two requests.
+The worst request latency is 9 cycles (+test=latency and random seed 3)
+and the worst re-send latency 7 (+test=retry). The figures that sign-off
+records stay those of +test=workload (request 6) and +test=latency
+(re-send 6). With release 1.0's bench on the same RTL the resets run timed
+83 requests and random seed 3 timed 3, and the retry run left 313 re-sends
+untimed. The new bench times 194 and 275 requests there and all but two
+of the retry run's re-sends, which go untimed only because their earliest
+cycle is a range. ``make bench`` passes lock, design, bench, mutants (28
+of 30, 19 of 20 in control logic) and coverage (lines 100%, branches
+98.99%). The surviving mutants 5, 8 and 108 are argued in the bench
+findings.
+
+The pipeline model (model/pipeline) follows the due queue and the new
+credit rule and checks both bounds, the credited queue's limit and the
+due queue's count under the condition: 512,931 states, no error, every
+cover hit, at two threads in under three minutes.
 
 Layout
 ------
