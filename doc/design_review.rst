@@ -599,4 +599,4 @@ The search found no bound, order or credit failure. It left these rows.
      - low
      - A row of section Where requests meet, and the credit pairing of
        section Latency and throughput figures.
-     - +test=config
+     - +test=latency (a request right after a TARGET write of its target)

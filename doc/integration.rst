@@ -16,6 +16,26 @@ audit cannot end within its time-out, and four of its checks stand open
 with a stand-in each. Every figure below comes from the layout of release
 1.0 and names the run that made it.
 
+Since release 1.0 the RTL has changed (commit ec5a594, re-sends in due
+order), and its layout was closed again at the same outline, pins, grid
+and feed points. Its whole sign-off has not yet been run, so the figures
+below stay those of release 1.0. What the chip sees differently on the
+new layout, from the run record Re-sends in due order and the re-closed
+layout:
+
+- The scan chains hold 23,892 flops: chain 0 still 1,043 (inverted), the
+  clk_mesh chains 1,523 (inverted) or 1,524 (chains 4, 8, 12 and 15, not
+  inverted). The chain order exists only in the new routed netlist.
+- clk_mesh reaches 22,853 registers. Mean insertion is 257.7, 191.8 and
+  155.5 ps at SS, TT and FF on clk_mesh and 198.2, 145.9 and 116.8 ps on
+  clk_agent, and every port register lies within 9.9 ps of its clock's
+  mean.
+- Worst setup at SS is +52.0 ps. Worst hold at FF is +4.8 ps inside the
+  block, on a scan path, and +7.2 ps at scan_in and +8.7 ps on the agent
+  ingress at the ports.
+- The views of the new layout were read back within 0.69 ps of the
+  block's own timing.
+
 Runs quoted
 ===========
 

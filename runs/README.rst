@@ -33,6 +33,10 @@ placement, frozen outline 03971f3   detail placement +57.0     0         n/a    
 frozen outline            03971f3   hold ECO         +26.0     0         +5.3   0         0     298.08 x 149.04
 sign-off by groups        03971f3   sign-off         +50.0     0         +5.6   0         0     298.08 x 149.04
 release run, --record     8ef3a58   sign-off         +50.0     0         +5.6   0         0     298.08 x 149.04
+synthesis, due order      ec5a594   synthesis        n/a       n/a       n/a    n/a       n/a   18,236 of cells
+placement, due order      ec5a594   detail placement +38.9     0         n/a    n/a       n/a   298.08 x 149.04
+due order, frozen outline ec5a594   hold ECO         +35.0     0         +5.9   0         0     298.08 x 149.04
+due order, slack only     ec5a594   sign-off slack   +52.0     0         +4.8   0         0     298.08 x 149.04
 ========================= ========= ================ ========= ========= ====== ========= ===== ===================
 
 From the first route on, WNS and hold are those of the last stage reached: sign-off's extracted timing
@@ -63,13 +67,16 @@ Records:
 - views.rst: the hand-off views and their read-back against the block's own timing.
 - power-grid.rst: the power-track shares and static IR drop per rail, with the IR maps.
 - partial-signoff.rst: the sign-off checks run on the re-closed layout, short of a whole run.
+- due-order-resends.rst: the RTL change for the re-send order and the one traffic condition, the
+  bench cases on release 1.0 and on the changed RTL, and the layout closed again at the frozen outline
+  with its figures before and after.
 - release-1.0.rst: the release run, the whole sign-off with ``--record`` from a clean checkout that
   rebuilt the layout of commit 03971f3 unchanged, its verdict, pending rows, timing, the timing
   audit's reach, the DRC of two more seeds and the project's own checks. signoff.csv holds the
   figures that the run recorded (written by ``signoff run --record``).
 
-routed.png and congestion.png are drawn the same way from the route of commit 03971f3
-(``make routed-picture``), which the release run rebuilt unchanged. ir-vdd.png and ir-vss.png are
-drawn by flow/ir_picture.py from the release run's IR voltage files (power-grid.rst).
-layout.png is generated: ``make place picture`` draws build/flow/5_detail_place.png, which is reduced
-to 900 pixels wide and 32 colours for this folder.
+layout.png, routed.png and congestion.png are generated from the layout of commit ec5a594:
+``make place picture`` and ``make routed-picture`` draw build/flow/5_detail_place.png, final.png and
+7_global_route_congestion.png, which are reduced to 900 pixels wide and 32 colours for this folder
+(ImageMagick's convert -resize 900x -colors 32). ir-vdd.png and ir-vss.png are drawn by
+flow/ir_picture.py from release 1.0's IR voltage files (power-grid.rst).

@@ -139,7 +139,13 @@ on clk_agent) and the worst clock-pin slew at TT is 43.3 ps. The scan
 shift run on the routed netlist shifted 23,892 flops through all 16
 chains (chain 0 1,043 flops, the others 1,523 or 1,524). ``make views``
 wrote the hand-off views, and their read-back agreed with the block's own
-timing within 0.69 ps.
+timing within 0.69 ps. ``signoff run --only gatesim`` passed 24 of 24 items:
+the 12 bench runs, each from four start states, on the synthesized and on
+the routed netlist. The bench sees no late synchronizer in a netlist and
+runs every flit on time there. The own SLVT check counts 12.1% of the 110,567 routed cells
+(6.2% in release 1.0). The flow rebuilt from commit ed4586b, whose
+sync_cell carries the bench's define, gave byte-identical synthesized
+netlist, placed DEF, routed DEF and routed netlist.
 
 The due queue's write data fans out to 128 rows a lane, and synthesis
 leaves its buffers to layout. Placement lost 18 ps against release 1.0 at
