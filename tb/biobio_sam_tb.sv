@@ -2682,6 +2682,7 @@ module biobio_sam_tb;
     wait_drain(40, 30000);
 
     due_queue_walk(40);
+    retry_after_pick_cases();
   endtask
 
   // DUE QUEUE WALK
@@ -2750,6 +2751,133 @@ module biobio_sam_tb;
       end
     end
     $display("bench: due queue walk of %0d bursts", bursts);
+  endtask
+
+  // RETRY AFTER A PICK
+  // R[t] and C[t] are registered counts with pending flags, so the append
+  // tests must see them net of a re-send picked in the cycle before. The
+  // retry of X (target 50, limit 2) reaches R[X] in a-1 with its credit,
+  // and a grant of H (target 51, limit 1) arrives there too, so H waits a
+  // cycle in the due queue. A of target t reaches R[t] in a with its credit
+  // and is picked from the head in c = a+1. B's retry reaches R[t] in
+  // c + delay. With credit case 0 C[t] still covers B after A's pick
+  // (limit 4). With 1 it is one short (limit 3) and B goes with a grant
+  // eight cycles later. With 2 it is one short and a grant of t is
+  // registered at the port (g1) in the cycle B reaches R[t], and with 3 the
+  // grant's port cycle is that cycle. Every re-send is a probe and must
+  // show once, in the cycle that the due queue gives it.
+  localparam int HELPER_COVERED = 50;
+  localparam int HELPER_GRANTED = 51;
+
+  int retry_after_pick_fastest;
+  int retry_after_pick_slowest;
+
+  task automatic retry_after_pick(int target, int delay, int credit_case);
+    flit_record held;
+    flit_record covered;
+    flit_record first;
+    flit_record second;
+    flit_record expected[4];
+    longint shown[4];
+    int unsigned id;
+    longint a;
+    longint grant;
+    longint due;
+    string name;
+    name = $sformatf("retry after pick, target %0d, delay %0d, credit case %0d", target, delay, credit_case);
+    push_write(target_address(target), target_value(node_of(target), credit_case == 0 ? 4 : 3));
+    push_write(target_address(HELPER_COVERED), target_value(node_of(HELPER_COVERED), 2));
+    push_write(target_address(HELPER_GRANTED), target_value(node_of(HELPER_GRANTED), 1));
+    wait_drain(20);
+    mesh.manual[target] = 1'b1;
+    mesh.manual[HELPER_COVERED] = 1'b1;
+    mesh.manual[HELPER_GRANTED] = 1'b1;
+    retried_waiting(HELPER_GRANTED, held);
+    id = push_request(direct_address(HELPER_COVERED));
+    wait_accepted(id, covered);
+    id = push_request(address_for_target(target));
+    wait_accepted(id, first);
+    id = push_request(address_for_target(target));
+    wait_accepted(id, second);
+    wait_state(covered, STATE_SENT, 100, name);
+    wait_state(first, STATE_SENT, 100, name);
+    wait_state(second, STATE_SENT, 100, name);
+    if (held == null || covered == null || first == null || second == null)
+      return;
+
+    wait_cycles(4);
+    a = mesh_cycle + 6;
+    case (credit_case)
+      1:       grant = a + delay + 8;
+      3:       grant = a + delay + 1;
+      default: grant = a + delay;
+    endcase
+    mesh.add_response(covered, 1'b1, a - 3);
+    mesh.add_response(first, 1'b1, a - 2);
+    mesh.add_credit(HELPER_GRANTED, a - 2, 1'b1);
+    mesh.add_response(second, 1'b1, a + delay - 1);
+    if (credit_case != 0)
+      mesh.add_credit(target, grant, 1'b1);
+    wait_state(second, STATE_RETRIED, 20, name);
+    expected = '{covered, held, first, second};
+    foreach (expected[i])
+      if (expected[i].state != STATE_RETRIED)
+        fail($sformatf("%s: id %0d re-sent before the last retry reached the port", name, expected[i].id));
+    foreach (expected[i])
+      timing.probe_resend(expected[i]);
+    resend_log.delete();
+    resend_log_cycle.delete();
+
+    // X, H and A show in a+3 to a+5; B right behind A, or with its grant
+    shown = '{a + 3, a + 4, a + 5, credit_case % 2 == 1 ? grant + 5 : a + 5 + (delay > 1 ? delay : 1)};
+    foreach (expected[i])
+      wait_state(expected[i], STATE_SENT, 30, name);
+    wait_cycles(2);
+    if (resend_log.size() != 4)
+      fail($sformatf("%s: %0d re-sends shown, expected 4", name, resend_log.size()));
+    for (int i = 0; i < 4 && i < resend_log.size(); i++)
+      if (resend_log[i] != expected[i] || resend_log_cycle[i] != shown[i])
+        fail($sformatf("%s: re-send %0d is id %0d of target %0d in cycle %0d, expected id %0d of target %0d in cycle %0d",
+                       name, i, resend_log[i].id, resend_log[i].target, resend_log_cycle[i],
+                       expected[i].id, expected[i].target, shown[i]));
+
+    if (resend_log.size() == 4) begin
+      due = credit_case == 0 ? a + delay - 1 : grant;
+      if (resend_log_cycle[3] - due < retry_after_pick_fastest)
+        retry_after_pick_fastest = int'(resend_log_cycle[3] - due);
+      if (resend_log_cycle[3] - due > retry_after_pick_slowest)
+        retry_after_pick_slowest = int'(resend_log_cycle[3] - due);
+    end
+
+    // X, A and, with its credit in hand, B get their grants late
+    accept_and_return(covered, HELPER_COVERED, 2);
+    accept_and_return(held, HELPER_GRANTED, 3);
+    accept_and_return(first, target, 4);
+    accept_and_return(second, target, 5);
+    mesh.add_credit(HELPER_COVERED, mesh_cycle + 7, 1'b1);
+    mesh.add_credit(target, mesh_cycle + 8, 1'b1);
+    if (credit_case == 0)
+      mesh.add_credit(target, mesh_cycle + 9, 1'b1);
+    wait_drain(20);
+    mesh.manual[target] = 1'b0;
+    mesh.manual[HELPER_COVERED] = 1'b0;
+    mesh.manual[HELPER_GRANTED] = 1'b0;
+  endtask
+
+  task automatic retry_after_pick_cases();
+    int targets[3] = '{0, 33, 63};
+    retry_after_pick_fastest = 1000;
+    retry_after_pick_slowest = 0;
+    wait_drain(20);
+    foreach (targets[i]) begin
+      reach_target(targets[i]);
+      for (int delay = 0; delay <= 2; delay++)
+        for (int credit_case = 0; credit_case <= 3; credit_case++)
+          retry_after_pick(targets[i], delay, credit_case);
+      restore_last_region();
+    end
+    $display("bench: retry after a pick on targets 0, 33 and 63, re-send of the last retry %0d to %0d cycles after it was due",
+             retry_after_pick_fastest, retry_after_pick_slowest);
   endtask
 
   // RESETS
