@@ -1150,9 +1150,13 @@ the define.
      - retries, re-send order, a retry and a grant for one target in
        either order and in one cycle, two credits racing one retry, retry
        buffer and one bank full, a granted re-send under full send load,
-       and 40 bursts in which a retry and a grant of different targets
+       40 bursts in which a retry and a grant of different targets
        fall due in each of eight cycles, so that the due queue's tail goes
-       twice round its 256 entries with a backlog behind it
+       twice round its 256 entries with a backlog behind it, and on
+       targets 0, 33 and 63 a retry that reaches R[t] zero to two cycles
+       after a re-send of t was picked, with C[t] covering it, one short,
+       or one short with a grant whose port cycle is that cycle or the one
+       before
    * - +test=resets
      - each reset alone in mid-traffic, an access in the first cycle after
        each reset, configuration read back after a mesh reset
