@@ -592,6 +592,12 @@ New cases
      - bounds
      - pass
      - pass
+   * - retry reaching R[t] zero to two cycles after a re-send pick of
+       t, C[t] covering it, one short, or one short with a grant, on
+       targets 0, 33 and 63 (probes)
+     - retry
+     - 36 combinations pass (the case alone, as below)
+     - 36 combinations pass, 5 to 7 cycles
 
 On release 1.0 the due order, the re-send bound and the stream order are
 what fail (all errors printed with +shown_errors=1000):
@@ -700,11 +706,11 @@ too.
      - 6
      - 5
    * - +test=retry
-     - 1,455
-     - 1,267
+     - 1,599
+     - 1,411
      - 172
      - 156 admission or bank
-     - 2,555 (25)
+     - 2,699 (25)
      - 922
      - 2 ranged
      - 8
@@ -784,6 +790,64 @@ re-send in every cycle in which it holds one, but no re-send was picked
 in 2839 or 2840. The bench now drops such a credit from the range, which
 leaves 2840, and the case passes. Release 1.0 still fails the ranges of
 seeds 2 and 3 after this, because its round robin left re-sends waiting.
+
+Retry right after a re-send pick
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R[t] and C[t] are registered counts with pending flags, so the due
+queue's append tests must count them net of a re-send of t picked in the
+cycle before. The pipeline model keeps both as plain counts and does not
+cover this. +test=retry now ends with a directed case on targets 0, 33
+and 63:
+
+- A's retry reaches R[t] with its credit in cycle a, behind a grant of
+  target 51 in the due queue, so A is picked from the head in a+1.
+- B's retry reaches R[t] in a+1, a+2 or a+3, that is zero to two cycles
+  after A's pick.
+- After A's pick C[t] covers B (limit 4), or is one short (limit 3) and B
+  waits for a grant eight cycles later, or is one short with a grant of t
+  whose port cycle is the one before B reaches R[t] or that cycle itself.
+
+The re-sends of targets 50 and 51, A and B are probes in all 36
+combinations. The case requires the four to show once, in due order, in
+the cycle that the due queue gives each, and a B that waits for its grant
+to show five cycles after it. On the due-order RTL every combination
+passes, in Verilator and in the simulator. B shows 5 to 7 cycles after it was due and A 7 cycles after its
+retry, which is the specification's limit. Release 1.0, which picks
+re-sends round robin by target without a due queue, passes the case too
+when it is run alone as below.
+
+We made the case fail on two scratch copies of the RTL outside the
+repository. On both the full +test=retry already fails in its retry
+storm, so the case was also run alone, on a scratch copy of the bench in
+which +test=retry goes straight to it after the standard map.
+
+- credit_ctrl with ``covered`` taken from ``stored + pending_credit``,
+  without the previous cycle's spend. The first failure is target 0 at
+  delay 0 with the grant's port cycle in the cycle B reaches R[t]. With a
+  = 1256, A is picked from the head in 1257 while B reaches R[0] with C[0]
+  one short, and the grant is registered in 1258. There the count net of
+  A's spend is 0, so the grant must append target 0 and B must show in
+  1262. The copy still counts A's credit, takes B as covered and appends
+  nothing, so B is left in R[0] without a due-queue entry (``did not
+  reach state 1 within 30 cycles``, ``id 22 has waited 200 cycles for its
+  re-send with 4 credits``, then the drain timeout and the watchdog). An
+  earlier draft of the case, without that grant timing, failed the same
+  copy where C[t] was one short and B reached R[t] in the cycle after A's
+  pick: B was appended and re-sent without a credit, 8 cycles before its
+  grant (``credit overrun: target 0 has 4 sends without credit, limit
+  3``, and ``re-send 3 is id 26 of target 0 in cycle 1357, expected ...
+  in cycle 1365``), and the same on targets 33 and 63. Its failures at
+  delay 2 follow from the first, which left C[t] saturated at 15 (TARGET
+  then reads a count of 15 and busy).
+- retry_buffer with ``list_count`` taken from ``count_value +
+  pending_append``, without the previous cycle's pop, run with the
+  earlier draft. With a = 1256, A is picked in 1257 and B reaches R[0] in
+  1258 with C[0] covering it. The copy still counts A in R[0], takes B as
+  not covered and appends nothing, so B, due to show in 1262, was never
+  re-sent (``did not reach state 1 within 30 cycles``, ``id 22 has waited
+  200 cycles for its re-send with 5 credits``, then the drain timeout and
+  the watchdog).
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
