@@ -904,30 +904,40 @@ the watchdog), and it passes on the due-order RTL.
 
 The sign-off run --only lock,design,bench,mutants,coverage (make bench)
 with the bench and RTL of commit 186814e ends in SIGNOFF PARTIAL with all
-five passing and every bench run passing.
+five passing and every bench run passing. So does the same run with the
+retry-after-pick case (commit 387c09e), whose twelve runs take 32.6 s of
+the 40 s allowed. Its survivors are again 5, 8 and 108, with 90 set aside,
+and the draw holds no mutant in ``covered``, ``list_count`` or the append
+tests, so these figures do not show the new case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Bench of commit 916ce45
      - Bench of commit 186814e
+     - Bench of commit 387c09e
    * - mutants caught, all modules
      - 27 of 30
+     - 28 of 30
      - 28 of 30
    * - mutants caught, control logic
      - 17 of 20 (one set aside and redrawn)
      - 19 of 20 (one set aside and redrawn)
+     - 19 of 20 (one set aside and redrawn)
    * - lines covered
+     - 100% (679 of 679)
      - 100% (679 of 679)
      - 100% (679 of 679)
    * - branches covered
      - 98.99% (294 of 297)
      - 98.99% (294 of 297)
+     - 98.99% (294 of 297)
    * - +test=retry, cycles
      - 9,759
      - 14,393
+     - 17,972
 
 The uncovered
 branches are the credit count's saturation at 15 in credit_ctrl, the
