@@ -64,6 +64,10 @@ read reply behind an older credited request while   pass                 pass, a
 8 to 14 re-sends fill the egress                                         mutant 9
 stream order of every response (random seed 3)      8 responses passed   pass
                                                     a held request
+retry reaching R[t] 0 to 2 cycles after a re-send   pass (run alone)     pass, and fails on
+pick of t, 36 credit and grant cases (+test=retry)                       the append tests
+                                                                         without the last
+                                                                         pick's spend or pop
 =================================================== ==================== ====================
 
 On the RTL of ec5a594 all 12 runs pass, no send is left untimed inside
@@ -79,6 +83,12 @@ cycle is a range. ``make bench`` passes lock, design, bench, mutants (28
 of 30, 19 of 20 in control logic) and coverage (lines 100%, branches
 98.99%). The surviving mutants 5, 8 and 108 are argued in the bench
 findings.
+
+The last case comes from the pipeline model, which holds the lists and
+counts without the RTL's pending flags: the append tests must count R[t]
+and C[t] net of a pick in the cycle before. Two scratch copies of the RTL
+(outside the repository) that leave out the spend or the pop fail it, and
+no mutant of the draw lies in those terms.
 
 The pipeline model (model/pipeline) follows the due queue and the new
 credit rule and checks both bounds, the credited queue's limit and the
