@@ -2766,8 +2766,8 @@ module biobio_sam_tb;
   // registered at the port (g1) in the cycle B reaches R[t], and with 3 the
   // grant's port cycle is that cycle. Every re-send is a probe and must
   // show once, in the cycle that the due queue gives it.
-  localparam int HELPER_COVERED = 50;
-  localparam int HELPER_GRANTED = 51;
+  localparam int SIDE_COVERED = 50;
+  localparam int SIDE_GRANTED = 51;
 
   int retry_after_pick_fastest;
   int retry_after_pick_slowest;
@@ -2786,14 +2786,14 @@ module biobio_sam_tb;
     string name;
     name = $sformatf("retry after pick, target %0d, delay %0d, credit case %0d", target, delay, credit_case);
     push_write(target_address(target), target_value(node_of(target), credit_case == 0 ? 4 : 3));
-    push_write(target_address(HELPER_COVERED), target_value(node_of(HELPER_COVERED), 2));
-    push_write(target_address(HELPER_GRANTED), target_value(node_of(HELPER_GRANTED), 1));
+    push_write(target_address(SIDE_COVERED), target_value(node_of(SIDE_COVERED), 2));
+    push_write(target_address(SIDE_GRANTED), target_value(node_of(SIDE_GRANTED), 1));
     wait_drain(20);
     mesh.manual[target] = 1'b1;
-    mesh.manual[HELPER_COVERED] = 1'b1;
-    mesh.manual[HELPER_GRANTED] = 1'b1;
-    retried_waiting(HELPER_GRANTED, held);
-    id = push_request(direct_address(HELPER_COVERED));
+    mesh.manual[SIDE_COVERED] = 1'b1;
+    mesh.manual[SIDE_GRANTED] = 1'b1;
+    retried_waiting(SIDE_GRANTED, held);
+    id = push_request(direct_address(SIDE_COVERED));
     wait_accepted(id, covered);
     id = push_request(address_for_target(target));
     wait_accepted(id, first);
@@ -2814,7 +2814,7 @@ module biobio_sam_tb;
     endcase
     mesh.add_response(covered, 1'b1, a - 3);
     mesh.add_response(first, 1'b1, a - 2);
-    mesh.add_credit(HELPER_GRANTED, a - 2, 1'b1);
+    mesh.add_credit(SIDE_GRANTED, a - 2, 1'b1);
     mesh.add_response(second, 1'b1, a + delay - 1);
     if (credit_case != 0)
       mesh.add_credit(target, grant, 1'b1);
@@ -2850,18 +2850,18 @@ module biobio_sam_tb;
     end
 
     // X, A and, with its credit in hand, B get their grants late
-    accept_and_return(covered, HELPER_COVERED, 2);
-    accept_and_return(held, HELPER_GRANTED, 3);
+    accept_and_return(covered, SIDE_COVERED, 2);
+    accept_and_return(held, SIDE_GRANTED, 3);
     accept_and_return(first, target, 4);
     accept_and_return(second, target, 5);
-    mesh.add_credit(HELPER_COVERED, mesh_cycle + 7, 1'b1);
+    mesh.add_credit(SIDE_COVERED, mesh_cycle + 7, 1'b1);
     mesh.add_credit(target, mesh_cycle + 8, 1'b1);
     if (credit_case == 0)
       mesh.add_credit(target, mesh_cycle + 9, 1'b1);
     wait_drain(20);
     mesh.manual[target] = 1'b0;
-    mesh.manual[HELPER_COVERED] = 1'b0;
-    mesh.manual[HELPER_GRANTED] = 1'b0;
+    mesh.manual[SIDE_COVERED] = 1'b0;
+    mesh.manual[SIDE_GRANTED] = 1'b0;
   endtask
 
   task automatic retry_after_pick_cases();
