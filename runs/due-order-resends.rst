@@ -162,6 +162,16 @@ leaves its buffers to layout. Placement lost 18 ps against release 1.0 at
 clk_mesh and the routed layout gained it back, so no setting of the flow
 changed.
 
-Not run on this layout: the whole sign-off, and with it DRC, LVS, IR and
-power at sign-off, the timing audit and the record check. The next
-release run covers them.
+Sign-off's other checks were then run on the same build with ``signoff
+run --only`` and 18 checks (77 minutes at -j 8). design, size (96,156
+cells without buffers and ties), equiv (the routed netlist against the
+synthesized one, 23,898 registers), rtl, structure, crossings, placement,
+macros, grid, routing (0 violations, 0 opens, 0 shorts), power (77.95 mW
+on the workload at SS), ir (VDD 1.10%, VSS 1.02%), drc (seed 0), lvs,
+corners, parasitics and electrical passed. goals failed only on the four
+bench figures, which that run did not measure, and passed the die area
+(44,426 um2).
+
+Not run on this layout: one whole sign-off with the timing audit and the
+record check, and DRC on further draws of windows. The next release run
+covers them.
