@@ -11,30 +11,17 @@ give what the chip needs to place, connect, clock, reset, test and feed
 the block. Its function, ports and registers are in the Biobio-SAM
 specification and the Biobio-SAM interface document.
 
-Release 1.0 is not signed off (section Open items): sign-off's timing
-audit cannot end within its time-out, and four of its checks stand open
-with a stand-in each. Every figure below comes from the layout of release
-1.0 and names the run that made it.
+The block is not signed off (section Open items). Sign-off's timing audit
+could not end within the session in which the whole run was made, so the
+four checks that read it (clocks, sdc, constrained and exceptions) stay
+open with a 'tool:' reason each. Their stand-ins are the early run on the
+routed DEF and ``make check-clocks``.
 
-Since release 1.0 the RTL has changed (commit ec5a594, re-sends in due
-order), and its layout was closed again at the same outline, pins, grid
-and feed points. Its whole sign-off has not yet been run, so the figures
-below stay those of release 1.0. What the chip sees differently on the
-new layout, from the run record Re-sends in due order and the re-closed
-layout:
-
-- The scan chains hold 23,892 flops: chain 0 still 1,043 (inverted), the
-  clk_mesh chains 1,523 (inverted) or 1,524 (chains 4, 8, 12 and 15, not
-  inverted). The chain order exists only in the new routed netlist.
-- clk_mesh reaches 22,853 registers. Mean insertion is 257.7, 191.8 and
-  155.5 ps at SS, TT and FF on clk_mesh and 198.2, 145.9 and 116.8 ps on
-  clk_agent, and every port register lies within 9.9 ps of its clock's
-  mean.
-- Worst setup at SS is +52.0 ps. Worst hold at FF is +4.8 ps inside the
-  block, on a scan path, and +7.2 ps at scan_in and +8.7 ps on the agent
-  ingress at the ports.
-- The views of the new layout were read back within 0.69 ps of the
-  block's own timing.
+The layout is that of commit ec5a594 (re-sends in due order, run record
+Re-sends in due order and the re-closed layout), closed at release 1.0's
+outline, pins, grid and feed points. Every figure below comes from that
+layout and names the run that made it, except the routed IR analysis,
+which was made on release 1.0's layout and says so.
 
 Runs quoted
 ===========
@@ -45,25 +32,29 @@ Runs quoted
 
    * - Run
      - What it is
-   * - release run
+   * - whole run
      - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
-       commit 8ef3a58, which rebuilt the layout of commit 03971f3 (RTL
-       d555abf) unchanged and ran the whole sign-off in both modes (run
-       record Release 1.0). Timing, port slack, power and IR drop are read
-       from its extracted timing at SS, TT and FF.
+       commit a797e4a, which rebuilt the layout of commit ec5a594 unchanged
+       (byte-identical DEF) and ran the whole sign-off in both modes (run
+       record Whole sign-off of the due-order layout). Timing, port slack,
+       power and IR drop are read from its extracted timing at SS, TT and
+       FF.
    * - routed DEF
      - the DEF of that same layout, from which the pin map, the straps and
        the track counts below are read
    * - flow stage report
-     - the clock report of the flow's last stage on that layout
+     - the clock report of the flow's last stage in that run
    * - own checks
-     - the project's own checks on the same build, run by ``make signoff``:
-       scan shift through every chain on the routed netlist, the power-track
-       shares and the grid stage's IR analysis
+     - the project's own checks on the same build, run with their make
+       targets while sign-off's timing audit was still running: scan shift
+       through every chain on the routed netlist, the clock-arrival check,
+       the views' read-back, the power-track shares and the grid stage's IR
+       analysis
    * - routed IR
-     - the project's IR analysis (flow/ir_drop.tcl) run again on the
-       routed DEF of that layout, with each SRAM at the specification's
-       2.0 mW (run record Power-track share and IR drop per rail)
+     - the project's IR analysis (flow/ir_drop.tcl) run on the routed DEF
+       of release 1.0's layout (commit 03971f3), with each SRAM at the
+       specification's 2.0 mW (run record Power-track share and IR drop per
+       rail). It was not repeated on the layout of commit ec5a594.
 
 
 Outline
@@ -172,25 +163,25 @@ Clocks
      - Insertion FF
    * - clk_mesh
      - 1.000 ns, 10 ns
-     - 21,427 registers and 12 SRAMs
+     - 22,853 registers and 12 SRAMs
      - north, M7
-     - 281.1 ps
-     - 207.5 ps
-     - 166.4 ps
+     - 257.7 ps
+     - 191.8 ps
+     - 155.5 ps
    * - clk_agent
      - 1.250 ns, 10 ns
      - 1,045 registers
      - south, M7
-     - 203.6 ps
-     - 149.8 ps
-     - 119.7 ps
+     - 198.2 ps
+     - 145.9 ps
+     - 116.8 ps
 
 Insertion delay is the mean clock arrival at the registers from the clock
-pin, from the clock-arrival check (``make check-clocks``) on the re-closed
-layout of commit 03971f3, with extracted parasitics, one corner a session.
-Every port register lies within 12.0 ps of its clock's mean. The flow's
-stage report gives the spread over the scan flops: clk_mesh 273.8 to
-293.1 ps at SS, clk_agent 198.5 to 206.0 ps.
+pin, from the clock-arrival check (``make check-clocks``) of the own
+checks, with extracted parasitics, one corner a session. Every port
+register lies within 9.9 ps of its clock's mean. The flow's stage report
+gives the spread over the scan flops: clk_mesh 249.1 to 267.5 ps at SS,
+clk_agent 196.2 to 200.2 ps.
 
 - The clocks are asynchronous to each other. Every crossing between them
   is inside the block (Gray pointers, FIFO words and reset indicators
@@ -203,7 +194,7 @@ stage report gives the spread over the scan flops: clk_mesh 273.8 to
   uncertainty on both clocks. Skew that the chip adds between this
   block's registers and a neighbour's beyond that comes out of the port
   slack in section Port timing.
-- The insertion delay of clk_mesh moves by 108 ps between FF and SS. The
+- The insertion delay of clk_mesh moves by 102 ps between FF and SS. The
   chip's tree that balances the tiles' clk_mesh against each other and
   against the mesh stop must allow for this.
 
@@ -277,7 +268,7 @@ The budgets are counted from the mean clock arrival at the block's
 registers (the insertion delays above), not from the clock pin. Outside
 is the share of the chip and the neighbour, inside what is left to the
 block after the 30 ps of setup uncertainty. The minimum outside delay is
-0 on every port. Slack is the worst of the interface in the release run,
+0 on every port. Slack is the worst of the interface in the whole run,
 functional mode, setup at SS and hold at FF, each with 5% OCV, as
 flow/port_slack.py reads it from sign-off's timing dumps.
 
@@ -297,57 +288,57 @@ flow/port_slack.py reads it from sign-off's timing dumps.
      - clk_agent
      - 560 ps
      - 660 ps
-     - +370.7 ps
-     - +6.4 ps
+     - +358.9 ps
+     - +8.7 ps
    * - agent ready
      - agt_req_ready
      - clk_agent
      - 560 ps
      - 660 ps
-     - +398.6 ps
-     - +90.4 ps
+     - +393.4 ps
+     - +93.0 ps
    * - credit and retry return
      - msh_crd_*, msh_rsp_*
      - clk_mesh
      - 500 ps
      - 470 ps
-     - +200.7 ps
-     - +14.5 ps
+     - +193.4 ps
+     - +14.7 ps
    * - mesh egress
      - msh_out_*
      - clk_mesh
      - 400 ps
      - 570 ps
-     - +294.8 ps
-     - +53.0 ps
+     - +248.5 ps
+     - +56.0 ps
    * - fill bus in
      - fill_in_*
      - clk_mesh
      - 550 ps
      - 420 ps
-     - +76.7 ps
-     - +11.5 ps
+     - +92.0 ps
+     - +14.7 ps
    * - fill bus out
      - fill_out_*
      - clk_mesh
      - 500 ps
      - 470 ps
-     - +105.7 ps
-     - +55.4 ps
+     - +123.9 ps
+     - +87.8 ps
 
 - Between two abutted tiles the fill bus runs from one tile's stage B
   flops to its west neighbour's stage A flops, and the 500 ps that fill
   out leaves outside covers the 420 ps inside fill in plus 80 ps of wire.
   From the two worst slacks, the path between the tiles' flops takes
-  364.3 + 343.3 = 707.6 ps of the 970 ps that the period leaves after the
-  uncertainty. It therefore has about 262 ps of setup margin at SS, and
-  about 75 ps of hold margin at FF (the 63.4 ps of the shortest path out,
-  the 19.5 ps by which the shortest path in exceeds the flop's hold time,
+  346.1 + 328.0 = 674.1 ps of the 970 ps that the period leaves after the
+  uncertainty. It therefore has about 296 ps of setup margin at SS, and
+  about 110 ps of hold margin at FF (the 95.8 ps of the shortest path out,
+  the 22.7 ps by which the shortest path in exceeds the flop's hold time,
   less the 8 ps hold uncertainty), for clock skew between two
   neighbouring tiles. Both are lower bounds, because the worst bits
   differ on the two edges.
 - The reset pins are bounded to 1.0 ns into their synchronizers, with no
-  hold check. Recovery slack at SS was +847.5 ps.
+  hold check. Recovery slack at SS was +890.8 ps.
 - In shift mode every data port, scan_en included, gets half of the
   10 ns period outside the block.
 
@@ -371,17 +362,17 @@ test program must read.
      - clk_agent
      - 1,043
      - inverted
-   * - 1 to 4, 6 to 9, 11 to 14
+   * - 1 to 3, 5 to 7, 9 to 11, 13 and 14
      - clk_mesh
-     - 1,428
-     - not inverted
-   * - 5, 10 and 15
-     - clk_mesh
-     - 1,429
+     - 1,523
      - inverted
+   * - 4, 8, 12 and 15
+     - clk_mesh
+     - 1,524
+     - not inverted
 
 Lengths and inversion are from the scan shift run of the own checks on
-the routed netlist of the layout of commit 03971f3, which shifted 22,466
+the routed netlist of the layout of commit ec5a594, which shifted 23,892
 flops through all 16 chains.
 No chain mixes clocks, so there are no lockup latches, and no chain ends
 on a synchronizer's first stage.
@@ -390,12 +381,12 @@ on a synchronizer's first stage.
   scan_en at 1. The scan shift run held both resets released.
 - scan_en reaches every scan flop and every clock gate's SE pin through
   its own buffer tree from its south pin. In shift mode it is timed as an
-  input on both clocks with 5.0 ns outside, and the release run gave
-  +4.23 ns of setup slack at SS and +0.095 ns of hold slack at FF.
+  input on both clocks with 5.0 ns outside, and the whole run gave
+  +4.22 ns of setup slack at SS and +0.101 ns of hold slack at FF.
 - scan_in and scan_out are timed in shift mode against their chain's clock
-  with 5.0 ns outside. Worst setup slack at SS was +4.72 ns on scan_in and
-  +4.76 ns on scan_out, and worst hold slack at FF +5.6 ps on scan_in, the
-  block's worst hold (release run).
+  with 5.0 ns outside. Worst setup slack at SS was +4.71 ns on scan_in and
+  +4.77 ns on scan_out, and worst hold slack at FF +7.2 ps on scan_in
+  (whole run).
 - In functional mode scan_en is 0 by case analysis, and only the functional
   and shift modes are signed off. A capture at the functional rate is not
   a signed-off mode.
@@ -443,15 +434,15 @@ drop from the feed points to its cells, so the two share the 3%.
      - Load
      - VDD
      - VSS
-   * - release run
-     - 76.2 mW workload power at SS, SRAMs 4.83 mW each
+   * - whole run
+     - 77.9 mW workload power at SS, SRAMs 4.83 mW each
      - 6.90 mV (1.10%)
      - 6.43 mV (1.02%)
    * - own checks, grid stage
      - SRAMs alone, 2.0 mW each
      - 2.89 mV (0.46%)
      - 2.60 mV (0.41%)
-   * - routed IR
+   * - routed IR (release 1.0's layout)
      - 92.0 mW, SRAMs 2.0 mW each, cells at default activity
      - 4.72 mV (0.75%)
      - 4.42 mV (0.70%)
@@ -461,22 +452,23 @@ chip's grid the other 1.5%. On the most pessimistic figure the block uses
 1.10% on VDD and 1.02% on VSS, within its share, and the chip may use up to
 1.90% (12.0 mV) on VDD and 1.98% (12.5 mV) on VSS before the sum reaches
 3%. Sign-off's worst nodes are SRAMs on the north edge. In the
-routed IR run they are cells in the dense logic south-east of the block's
-middle.
+routed IR run on release 1.0's layout they are cells in the dense logic
+south-east of the block's middle.
 
 Every figure is an estimate, because the SRAM power is the specification's
 assumption of 2.0 mW a macro (more in sign-off's run) on a typical-only
-model. Of sign-off's 76.2 mW on the workload run at SS, the cells drew
-18.2 mW and the SRAMs 58.0 mW.
+model. Of sign-off's 77.9 mW on the workload run at SS, the cells drew
+20.0 mW and the SRAMs 58.0 mW.
 
 Hand-off views
 ==============
 
 ``make views`` builds the views from the routed layout into build/views,
 and then reads the timing models back against the block's own timing at
-each corner. Nothing under build/ is committed. The views of the layout
-quoted here, their read-back and its limits are in the run record Hand-off
-views and their read-back.
+each corner. Nothing under build/ is committed. In the own checks the views
+of the layout of commit ec5a594 read back within 0.69 ps of the block's
+own timing at SS, TT and FF (tolerance 5.0 ps). How the read-back works
+and its limits are in the run record Hand-off views and their read-back.
 
 .. list-table::
    :header-rows: 1
@@ -514,8 +506,9 @@ When the chip uses the models:
   The models' checks already hold the derates, but their clock-to-output
   and clock-tree arcs are nominal.
 - Bound each reset path at the top to the block's pin, leaving the
-  block's own share of the 1.0 ns (140.1 ps for rst_agent_n and 66.5 ps
-  for rst_mesh_n at SS, from that run record).
+  block's own share of the 1.0 ns (89.8 ps for rst_agent_n and 64.3 ps
+  for rst_mesh_n at SS, that is 1.0 ns less the block's slack on the bound
+  in the read-back of the own checks).
 - Time the shift mode from the netlist and SPEF. No model of the shift
   mode is written, and in the functional models scan_en has no arcs.
 
@@ -525,22 +518,25 @@ builds from the installed kit (document Seven-metal stack).
 Open items
 ==========
 
-- Release 1.0 is not signed off. In the release run sign-off's timing
-  audit (its sdc, constrained, exceptions and clocks checks) could not
-  end within its time-out, which signoff/pending lists as a limit of the
-  command, each row with its stand-in (run record Release 1.0).
+- The block is not signed off. In the whole run sign-off's timing audit
+  (its sdc, constrained, exceptions and clocks checks) could not end
+  within the session in which the run was made, which signoff/pending
+  lists as a limit of the command, each row with its stand-in (run record
+  Whole sign-off of the due-order layout).
 - The port budgets assume that the port registers are clocked near their
   clock's mean arrival. ``make check-clocks`` judges this, and in the
-  release run every port register lies within 12.0 ps of its clock's
-  mean.
-- The block's worst hold is +5.6 ps at FF, from scan_in[0] into the first
-  flop of chain 0, and the agent ingress has +6.4 ps. Flat timing of a
-  chip can read hold inside a block a few picoseconds worse than the
-  block alone, so the chip should time these ports flat before tape-out.
+  own checks every port register lies within 9.9 ps of its clock's mean.
+- In the whole run the block's worst setup slack is +52.0 ps at SS. Its
+  worst hold is +4.8 ps at FF, inside the block on a scan path from the
+  decision flit register into the scan input of dequeue entry 0. At the
+  ports scan_in has +7.2 ps and the agent ingress +8.7 ps. Flat timing of
+  a chip can read hold inside a block a few picoseconds worse than the
+  block alone, so the chip should time the block and these ports flat
+  before tape-out.
 - The specification gives the block 1.5% of the 3% and the chip's grid the
   other 1.5% (section IR drop and feed-point pitch). The chip team must
   confirm that split for its own grid.
-- No IR figure rests on a measured SRAM power. Sign-off's run counts
-  4.83 mW per SRAM, the project's analysis 2.0 mW.
+- No IR figure rests on a measured SRAM power. Sign-off's whole run
+  counts 4.83 mW per SRAM, the project's analysis 2.0 mW.
 - No chip has yet placed the abstract, routed to it or timed with the
   models.
