@@ -37,6 +37,7 @@ synthesis, due order      ec5a594   synthesis        n/a       n/a       n/a    
 placement, due order      ec5a594   detail placement +38.9     0         n/a    n/a       n/a   298.08 x 149.04
 due order, frozen outline ec5a594   hold ECO         +35.0     0         +5.9   0         0     298.08 x 149.04
 due order, slack only     ec5a594   sign-off slack   +52.0     0         +4.8   0         0     298.08 x 149.04
+whole run, due order      a797e4a   sign-off         +52.0     0         +4.8   0         0     298.08 x 149.04
 ========================= ========= ================ ========= ========= ====== ========= ===== ===================
 
 From the first route on, WNS and hold are those of the last stage reached: sign-off's extracted timing
@@ -74,6 +75,9 @@ Records:
   rebuilt the layout of commit 03971f3 unchanged, its verdict, pending rows, timing, the timing
   audit's reach, the DRC of two more seeds and the project's own checks. signoff.csv holds the
   figures that the run recorded (written by ``signoff run --record``).
+- due-order-signoff.rst: the whole sign-off with ``--record`` from a clean checkout of commit a797e4a,
+  which rebuilt the layout of commit ec5a594 unchanged: its checks, timing, the timing audit's reach
+  with patience 5 until it was stopped, the DRC of two more seeds and the project's own checks.
 
 layout.png, routed.png and congestion.png are generated from the layout of commit ec5a594:
 ``make place picture`` and ``make routed-picture`` draw build/flow/5_detail_place.png, final.png and
