@@ -12,7 +12,7 @@ the block. Its function, ports and registers are in the Biobio-SAM
 specification and the Biobio-SAM interface document.
 
 The block is not signed off (section Open items). Sign-off's timing audit
-could not end within the session in which the whole run was made, so the
+was stopped by its 300-minute time-out in the whole run, so the
 four checks that read it (clocks, sdc, constrained and exceptions) stay
 open with a 'tool:' reason each. Their stand-ins are the early run on the
 routed DEF and ``make check-clocks``.
@@ -520,7 +520,7 @@ Open items
 
 - The block is not signed off. In the whole run sign-off's timing audit
   (its sdc, constrained, exceptions and clocks checks) could not end
-  within the session in which the run was made, which signoff/pending
+  within its 300-minute time-out (it needs about 7 hours), which signoff/pending
   lists as a limit of the command, each row with its stand-in (run record
   Whole sign-off of the due-order layout).
 - The port budgets assume that the port registers are clocked near their
