@@ -3,7 +3,10 @@ SHELL := /bin/bash
 
 BUILD := build
 SIGNOFF_CONFIG := signoff/biobio_sam.toml
-SIGNOFF_CORES := 8
+# Sign-off gets all 15 cores of the machine: the whole run is made with nothing else on
+# the machine, so the corners are timed side by side and the timing audit, which is the
+# longest part of the run, starts sooner
+SIGNOFF_CORES := 15
 # Extra arguments of the whole sign-off in 'make signoff', such as
 # SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
