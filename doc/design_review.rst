@@ -22,7 +22,9 @@ early sign-off run (signoff run --early) in CI and the whole sign-off.
 Two later sections keep the faults found after the RTL freeze in the
 latency under load, and the review of the changed scheduling. The last two
 keep what the protocol models and the testbench found after the review,
-and how the design answers it.
+and how the design answers it. Section Re-send order and one traffic
+condition gives the second change after the freeze, and the last section
+the cases still open from the review of that change.
 
 
 Review findings
@@ -600,3 +602,72 @@ The search found no bound, order or credit failure. It left these rows.
      - A row of section Where requests meet, and the credit pairing of
        section Latency and throughput figures.
      - +test=latency (a request right after a TARGET write of its target)
+
+Review of the due-order change
+==============================
+
+The due-order change was read against the requirements once it had
+landed, from the specification's credit rules and latency bounds, the
+interface document's latency figures, credit_ctrl, retry_buffer,
+request_buffer, the bench's latency model and the bench findings at
+commit a0cdac0. The due order, the late-synchronizer model and the
+arguments for survivors 5, 8 and 108 hold. These four rows do not. They
+are open: release 1.1 (commit d8f33e4 and its release commit) has them,
+and no test covers them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (open)
+     - Covered by
+   * - Q1
+     - +test=latency's retry window, unpaired, offset 1, target limit 2:
+       the retry and grant for A reach the port at e0+1, A reaches R[t]
+       at e0+3 and is picked. At B's decision (e0+4) C[t] = 1 and R[t]
+       and W[t] are empty, yet B joins W[t] because a re-send of t was
+       picked in the cycle before. B is picked at d+2 and shown at e0+10;
+       offset 2 also gives e0+10, and the paired case e0+11. Release 1.0
+       sent it at e0+8 and e0+9.
+     - high
+     - Credit such a request and hold it behind the re-send, with the
+       hold counted in the derivation; time it against 9 cycles at every
+       offset, paired and unpaired, synchronizer on time and late, on
+       every target. A case that the stated pipeline cannot bring to 9
+       is shown by the pipeline model and stays a listed miss.
+     - none yet
+   * - Q2
+     - The bench judges the traffic condition up to a send's actual
+       cycle. Request X to target 5 has a credit and nothing ahead; three
+       flits have their earliest cycle at e0+11. A scratch change that
+       holds X until e0+14 breaks the one-cycle window at e0+11, X is
+       filed outside the condition and the run passes.
+     - high
+     - Judge a request up to min(sent, e0+9) and a re-send up to
+       min(sent, due+7); the held-X change must then fail.
+     - none yet
+   * - Q3
+     - The bench's reference follows the design's picks. Target t, limit
+       1: z waits in W[t] from cycle 90 with C[t] = 0; a credit and y's
+       retry reach the port at 100, the next credit at 110. With the
+       bench's `covered` made strict, y is picked at 111 and shown at
+       115, but the model dates y from 110 and passes it at 5 cycles.
+     - high
+     - Start a W send's window no earlier than the credit it would spend
+       plus 2, drop every rule that reads the design's idle or pick
+       cycles, and pass from the earliest due end, fail from the latest,
+       undecided otherwise; the strict-`covered` change must then fail.
+     - none yet
+   * - Q4
+     - The port cannot tell a grant from another credit. Target limit 1:
+       Y's grant reaches the port at 100 and its retry at 103; X decides
+       at 102 with C[t] = 1 and R[t] empty and takes the credit; Y waits
+       for the next credit (140), leaves at 145 and is timed as 5 cycles.
+     - medium
+     - Either an integration rule on the order of a grant and its retry,
+       kept by the timed runs and broken by one run that reports those
+       re-sends as untimed, or a credit reserved for an expected retry.
+     - none yet

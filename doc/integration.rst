@@ -11,17 +11,17 @@ give what the chip needs to place, connect, clock, reset, test and feed
 the block. Its function, ports and registers are in the Biobio-SAM
 specification and the Biobio-SAM interface document.
 
-The block is not signed off (section Open items). Sign-off's timing audit
-was stopped by its 300-minute time-out in the whole run, so the
-four checks that read it (clocks, sdc, constrained and exceptions) stay
-open with a 'tool:' reason each. Their stand-ins are the early run on the
-routed DEF and ``make check-clocks``.
+The block is signed off at commit d8f33e4: release 1.1's run, a whole
+sign-off from a clean checkout of that commit, ended in SIGNOFF PASS with
+28 checks passed, the four that read sign-off's timing audit (clocks, sdc,
+constrained and exceptions) among them (run record Release 1.1). Release
+1.1, tagged v1.1, adds that run's records to the commit.
 
 The layout is that of commit ec5a594 (re-sends in due order, run record
 Re-sends in due order and the re-closed layout), closed at release 1.0's
-outline, pins, grid and feed points. Every figure below comes from that
-layout and names the run that made it, except the routed IR analysis,
-which was made on release 1.0's layout and says so.
+outline, pins, grid and feed points, which release 1.1's run rebuilt
+unchanged. Every figure below comes from that layout and names the run
+that made it.
 
 Runs quoted
 ===========
@@ -33,29 +33,28 @@ Runs quoted
    * - Run
      - What it is
    * - whole run
-     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
-       commit a797e4a, which rebuilt the layout of commit ec5a594 unchanged
-       (byte-identical DEF) and ran the whole sign-off in both modes (run
-       record Whole sign-off of the due-order layout). Timing, port slack,
-       power and IR drop are read from its extracted timing at SS, TT and
-       FF.
+     - release 1.1's run: ``make signoff SIGNOFF_ARGS=--record`` from a
+       clean checkout of commit d8f33e4, alone on the machine, which
+       rebuilt the layout of commit ec5a594 unchanged and ran the whole
+       sign-off in both modes, the timing audit included (run record
+       Release 1.1). Timing, port slack, power and IR drop are read from
+       its extracted timing at SS, TT and FF. The whole run of commit
+       a797e4a (run record Whole sign-off of the due-order layout) gave
+       the same figures on the same layout.
    * - routed DEF
      - the DEF of that same layout, from which the pin map, the straps and
        the track counts below are read
    * - flow stage report
      - the clock report of the flow's last stage in that run
    * - own checks
-     - the project's own checks on the same build, run with their make
-       targets while sign-off's timing audit was still running: scan shift
-       through every chain on the routed netlist, the clock-arrival check,
-       the views' read-back, the power-track shares and the grid stage's IR
-       analysis
+     - the project's own checks that ``make signoff`` ran on the same
+       build after the sign-off: scan shift through every chain on the
+       routed netlist, the clock-arrival check, the views' read-back, the
+       power-track shares and the grid stage's IR analysis
    * - routed IR
      - the project's IR analysis (flow/ir_drop.tcl) run on the routed DEF
-       of release 1.0's layout (commit 03971f3), with each SRAM at the
-       specification's 2.0 mW (run record Power-track share and IR drop per
-       rail). It was not repeated on the layout of commit ec5a594.
-
+       of release 1.1's build, with each SRAM at the specification's
+       2.0 mW (run record Release 1.1, section Routed IR analysis)
 
 Outline
 =======
@@ -442,18 +441,18 @@ drop from the feed points to its cells, so the two share the 3%.
      - SRAMs alone, 2.0 mW each
      - 2.89 mV (0.46%)
      - 2.60 mV (0.41%)
-   * - routed IR (release 1.0's layout)
-     - 92.0 mW, SRAMs 2.0 mW each, cells at default activity
-     - 4.72 mV (0.75%)
-     - 4.42 mV (0.70%)
+   * - routed IR
+     - 96.1 mW, SRAMs 2.0 mW each, cells at default activity
+     - 4.79 mV (0.76%)
+     - 5.04 mV (0.80%)
 
 The specification gives the block at most 1.5% (9.45 mV) per rail and the
 chip's grid the other 1.5%. On the most pessimistic figure the block uses
 1.10% on VDD and 1.02% on VSS, within its share, and the chip may use up to
 1.90% (12.0 mV) on VDD and 1.98% (12.5 mV) on VSS before the sum reaches
 3%. Sign-off's worst nodes are SRAMs on the north edge. In the
-routed IR run on release 1.0's layout they are cells in the dense logic
-south-east of the block's middle.
+routed IR run they are cells in the dense logic south-east of the block's
+middle, near (190, 50).
 
 Every figure is an estimate, because the SRAM power is the specification's
 assumption of 2.0 mW a macro (more in sign-off's run) on a typical-only
@@ -518,14 +517,16 @@ builds from the installed kit (document Seven-metal stack).
 Open items
 ==========
 
-- The block is not signed off. In the whole run sign-off's timing audit
-  (its sdc, constrained, exceptions and clocks checks) could not end
-  within its 300-minute time-out (it needs about 7 hours), which signoff/pending
-  lists as a limit of the command, each row with its stand-in (run record
-  Whole sign-off of the due-order layout).
 - The port budgets assume that the port registers are clocked near their
-  clock's mean arrival. ``make check-clocks`` judges this, and in the
-  own checks every port register lies within 9.9 ps of its clock's mean.
+  clock's mean arrival. Sign-off's clocks check judges this: in the whole
+  run every port register lies within 9.1 ps of its clock's mean (9.9 ps
+  in ``make check-clocks`` of the own checks).
+- The bench does not yet time every case that the specification's latency
+  limits cover (Biobio-SAM design review, section Review of the due-order
+  change, rows Q1 to Q4). In case Q1 a request that finds a credit is
+  shown 10 or 11 cycles after it reaches the port, against the limit of 9.
+  A chip that budgets on the limits should allow for this until those rows
+  are closed.
 - In the whole run the block's worst setup slack is +52.0 ps at SS. Its
   worst hold is +4.8 ps at FF, inside the block on a scan path from the
   decision flit register into the scan input of dequeue entry 0. At the

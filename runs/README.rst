@@ -38,6 +38,7 @@ placement, due order      ec5a594   detail placement +38.9     0         n/a    
 due order, frozen outline ec5a594   hold ECO         +35.0     0         +5.9   0         0     298.08 x 149.04
 due order, slack only     ec5a594   sign-off slack   +52.0     0         +4.8   0         0     298.08 x 149.04
 whole run, due order      a797e4a   sign-off         +52.0     0         +4.8   0         0     298.08 x 149.04
+release 1.1 run, alone    d8f33e4   sign-off         +52.0     0         +4.8   0         0     298.08 x 149.04
 ========================= ========= ================ ========= ========= ====== ========= ===== ===================
 
 From the first route on, WNS and hold are those of the last stage reached: sign-off's extracted timing
@@ -78,6 +79,11 @@ Records:
 - due-order-signoff.rst: the whole sign-off with ``--record`` from a clean checkout of commit a797e4a,
   which rebuilt the layout of commit ec5a594 unchanged: its checks, timing, the timing audit's reach
   with patience 5 until it was stopped, the DRC of two more seeds and the project's own checks.
+- release-1.1.rst: the release run of 1.1, the whole sign-off with ``--record`` from a clean checkout
+  of commit d8f33e4 made alone on the machine, which rebuilt the layout of commit ec5a594 unchanged
+  and ended in SIGNOFF PASS: its checks with their times, timing, the timing audit's reach, rate and
+  projected end, the load log, the DRC of two more seeds, the routed IR analysis, the project's own
+  checks and the changes since release 1.0.
 
 layout.png, routed.png and congestion.png are generated from the layout of commit ec5a594:
 ``make place picture`` and ``make routed-picture`` draw build/flow/5_detail_place.png, final.png and
