@@ -15,7 +15,7 @@ The block is signed off at commit d8f33e4: release 1.1's run, a whole
 sign-off from a clean checkout of that commit, ended in SIGNOFF PASS with
 28 checks passed, the four that read sign-off's timing audit (clocks, sdc,
 constrained and exceptions) among them (run record Release 1.1). Release
-1.1, tagged v1.1, adds that run's records to the commit.
+1.1, commit 453fc40 tagged v1.1, adds that run's records to the commit.
 
 The layout is that of commit ec5a594 (re-sends in due order, run record
 Re-sends in due order and the re-closed layout), closed at release 1.0's

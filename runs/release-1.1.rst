@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the commit tagged v1.1. Its release run is a whole sign-off with ``--record`` made
+Release 1.1 is commit 453fc40, tagged v1.1. Its release run is a whole sign-off with ``--record`` made
 alone on the machine. We made it from a clean checkout of commit d8f33e4, with an empty build folder
 under /var/cache and an empty HOME, in one command on 15 cores::
 
