@@ -1,10 +1,9 @@
 include = ["signoff/biobio_sam.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 # Every tool's time-out is multiplied by this. The timing audit of a whole
-# run searches from each of the 1,357 port bits twice a mode, which on an
-# idle machine is estimated at about 205 minutes (release 1.0's run, on a
-# loaded machine, took 165 minutes for the first pass alone). 5 gives it
-# 300 minutes, about 1.4 times that, and a whole run about 4.5 hours.
+# run searches from each of the 1,357 port bits twice a mode, which took
+# 192 and 201 minutes in release 1.1's run, alone on the machine. 5 gives
+# it 300 minutes. Shared with other work, the audit did not end in that.
 patience = 5
 
 [vars]
