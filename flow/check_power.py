@@ -6,7 +6,7 @@ import re
 import sys
 
 SHARE_LIMITS = {"M6": 0.20, "M7": 0.30}
-DROP_LIMIT = 0.03
+DROP_LIMIT = 0.015
 NETS = ("VDD", "VSS")
 
 
@@ -158,7 +158,7 @@ def main():
         if args.ir:
             for net, (supply, drop, where, points) in ir_drops(args.ir).items():
                 print(f"IR drop {net}: {1000 * drop:.2f} mV, {100 * drop / supply:.2f}% of {supply:.2f} V "
-                      f"(limit {100 * DROP_LIMIT:.0f}%), at {where}, fed at {points} points")
+                      f"(limit {100 * DROP_LIMIT:g}%), at {where}, fed at {points} points")
                 if drop > DROP_LIMIT * supply:
                     failures.append(f"IR drop on {net} is {100 * drop / supply:.2f}% of the supply")
     except Unparsed as error:

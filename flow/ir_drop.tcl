@@ -135,7 +135,7 @@ foreach {net_name voltage} [list VDD $supply VSS 0.0] {
   }
   close $file
   puts $report [format "%s %.3f %.6f %s %d" $net_name $supply $worst $where [expr {[llength $points($net_name)] / 2}]]
-  puts [format "IR drop %s: %.2f mV, %.2f%% of %.2f V (limit 3%%), at %s, fed at %d points" \
+  puts [format "IR drop %s: %.2f mV, %.2f%% of %.2f V (limit 1.5%%), at %s, fed at %d points" \
     $net_name [expr {1000 * $worst}] [expr {100 * $worst / $supply}] $supply $where [expr {[llength $points($net_name)] / 2}]]
 }
 close $report
