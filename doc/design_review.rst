@@ -73,8 +73,9 @@ Review findings
        there is discarded by the FIFO's reset. A fill on the bus, which has
        no ready, is dropped the same way.
      - high
-     - The FIFO belongs to the agent reset. A mesh reset stops reading and
-       lets the FIFO fill. Ready is ANDed with the agent synchronizer's
+     - The FIFO belongs to the agent reset. A mesh reset stops reading
+       from the second clk_mesh edge after the pin falls and lets the FIFO
+       fill. Ready is ANDed with the agent synchronizer's
        output. fill_pipe takes no reset, and neither do the FIFO words
        (row T1).
      - +test=resets (each reset alone in mid-traffic, an access in the
@@ -115,8 +116,9 @@ Review findings
        gate are registers on a port path, held to 5% of the period around
        the mean clock arrival.
      - high
-     - scan_en is 0 by case analysis in func and free in shift (10 ns,
-       500 ps window), with its own buffer tree.
+     - scan_en is 0 by case analysis in func and free in shift, timed on
+       both 10 ns clocks with 5.0 ns of the period outside the block, with
+       its own buffer tree.
      - signoff run --early (constrained in both modes), whole sign-off
        (slack in func and shift)
    * - R9

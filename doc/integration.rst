@@ -185,6 +185,8 @@ clk_agent 196.2 to 200.2 ps.
 - The clocks are asynchronous to each other. Every crossing between them
   is inside the block (Gray pointers, FIFO words and reset indicators
   through two-flop synchronizers) and needs nothing from the chip.
+  clk_agent may have any period of 1.25 ns or more, at any phase or drift
+  against clk_mesh; either clock may stop between edges outside a reset.
 - Both clocks must run while either reset is asserted, because every
   register takes its reset at a clock edge.
 - The SRAM clock pins are clocked about 60 ps ahead of their input
@@ -218,7 +220,11 @@ Power-up:
 
 A mesh reset alone clears the configuration, every credit count and
 limit, the lists, the buffers and the response queue, and keeps the
-ingress FIFO, which fills and then holds agt_req_ready low. After its
+ingress FIFO, which fills and then holds agt_req_ready low. The first
+clk_mesh edge after the pin falls is an ordinary edge: it can show one
+more send, which the mesh completes or discards as it does every other
+request of this port, and read one flit from the FIFO, which is dropped
+with the pipeline. After its
 release the configuration must be written again. An agent reset alone
 drops the flits still in the FIFO and leaves the mesh side as it was.
 
@@ -227,7 +233,8 @@ interface document, section Rules the mesh and software keep, and
 Biobio-SAM specification, section Integration rules):
 
 1. rst_mesh_n alone is released only after the mesh has completed or
-   discarded every request, response and credit of this port, so that no
+   discarded every request, response and credit of this port, including a
+   flit shown in the cycle after the pin falls, so that no
    response or credit from before the reset arrives after release. There
    is no handshake port for this, so the chip's reset sequence must
    provide it.
@@ -236,7 +243,9 @@ Biobio-SAM specification, section Integration rules):
    any credit for a target may admit any request for it.
 3. The mesh returns at most the credits that were spent for a target, and
    exactly one grant for each retry.
-4. The mesh answers every send and re-send exactly once, with its tag.
+4. The mesh answers every send and re-send exactly once, with its tag. An
+   answer to a send, and the return of the credit that it spent, come at
+   the earliest in the cycle after msh_out_valid shows the send.
 5. The mesh stop takes an egress flit in every cycle with
    msh_out_valid = 1. The egress has no ready.
 6. Software programs TARGET[t] with a credit limit no larger than the
@@ -250,7 +259,9 @@ Biobio-SAM specification, section Integration rules):
 
 The latency limits (9 mesh cycles for a request that finds a credit, 7 for
 a re-send) hold only while the mesh's retries and grants stay within the
-rates of the Biobio-SAM specification, section Latency bounds. Outside
+rates of the Biobio-SAM specification, section Latency bounds. Read
+replies and error responses meet the request limit under the same
+conditions. Outside
 them every flit still leaves in order and none is lost, and only the
 latency grows.
 
@@ -380,7 +391,8 @@ on a synchronizer's first stage.
   scan_en at 1. The scan shift run held both resets released.
 - scan_en reaches every scan flop and every clock gate's SE pin through
   its own buffer tree from its south pin. In shift mode it is timed as an
-  input on both clocks with 5.0 ns outside, and the whole run gave
+  input on both clocks with 5.0 ns of the 10 ns period outside the block,
+  and the whole run gave
   +4.22 ns of setup slack at SS and +0.101 ns of hold slack at FF.
 - scan_in and scan_out are timed in shift mode against their chain's clock
   with 5.0 ns outside. Worst setup slack at SS was +4.71 ns on scan_in and

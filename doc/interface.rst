@@ -35,7 +35,9 @@ Ports
      - 1
      -
      - south
-     - agent clock, 1.25 ns
+     - agent clock, 1.25 ns: any period of 1.25 ns or more, at any phase or
+       drift against clk_mesh; either clock may stop between edges outside
+       a reset
    * - rst_agent_n
      - in
      - 1
@@ -354,12 +356,11 @@ read as 0 and ignore writes.
   limit.
 - Busy is a register. It rises at the edge after a request for t reaches
   the credit decision, so a write that follows such a request in the
-  stream sees it. It falls one to two cycles after the last update of
-  t's credit count, lists or held slots, which is up to four clk_mesh
-  edges after the last credit (msh_crd_valid) or accept (msh_rsp_valid)
-  for t at the ports. A testbench that needs a TARGET write to be
-  accepted reads TARGET[t] first and writes only after a read shows
-  busy = 0 with no traffic to t in between.
+  stream sees it. Busy falls at the third clk_mesh edge after the
+  msh_crd_valid cycle of t's last credit, and at the fourth after the
+  msh_rsp_valid cycle of its last accept. A testbench that needs a TARGET
+  write to be accepted reads TARGET[t] first and writes only after a read
+  shows busy = 0 with no traffic to t in between.
 
 Configuration order
 -------------------
@@ -412,10 +413,14 @@ yet sent and a retried list R[t] of sends that the mesh retried.
 - A re-send reuses its slot and tag. Its credit is the grant that the mesh
   returns later as an ordinary credit.
 - The egress injects, in this order: a re-send, which is never held back
-  once picked; a response that has waited 12 cycles at the head of the
-  queue; the oldest request that found a credit and is free to go, once
-  the responses that entered the queue before it have left; a response;
-  the sends from W, in pick order.
+  once picked; an aged response; the oldest request that found a credit
+  and is free to go, once the responses that entered the queue before it
+  have left; a response; the sends from W, in pick order. A response
+  heads the response queue from the cycle after its decision, or from the
+  cycle in which the response before it shows, whichever is later (cycle
+  h). From cycle h + 13
+  on it is aged: it is shown ahead of older credited requests, and only a
+  picked re-send still goes first.
 - A send takes its retry slot (tag) as it leaves. Slot bank = tag[7]. The
   slot lies in the bank that no re-send reads in that cycle, and the banks
   alternate otherwise. A send waits while that bank has no free slot.
@@ -464,11 +469,13 @@ Resets
 
 Each reset is active low and asynchronous at its pin. Its assertion
 reaches the reset synchronizers at once, agt_req_ready falls at once, and
-the registers take their reset values at the next edges of their clock.
-The release is synchronized and takes effect a few edges after the pin
-rises (two synchronizer flops, and on clk_mesh one more register). Because
-registers reset at clock edges, both clocks must run while a reset is
-asserted. A pulse of any length is enough.
+the clk_agent registers take their reset values at the next clk_agent
+edge. Every clk_mesh register takes a registered copy of the synchronized
+reset, so the clk_mesh registers take theirs at the second clk_mesh edge
+after the pin falls. The release is synchronized and takes effect a few
+edges after the pin rises (two synchronizer flops, and on clk_mesh one
+more register). Because registers reset at clock edges, both clocks must
+run while a reset is asserted. A pulse of any length is enough.
 
 .. list-table::
    :header-rows: 1
@@ -491,12 +498,16 @@ asserted. A pulse of any length is enough.
        A flit offered from the first cycle after release is accepted at
        the first edge with ready = 1 and handled normally.
    * - rst_mesh_n alone
-     - msh_out_valid is 0. msh_crd and msh_rsp are ignored. Configuration
-       returns to its reset values, every C[t] and limit to 0, the lists,
-       buffers, retry slots and response queue are emptied, and requests in
-       S1 to S4 are dropped. The FIFO is kept and not read. The
-       agent port keeps accepting until the FIFO holds 8 flits, then
-       agt_req_ready falls. No accepted flit is lost.
+     - The first clk_mesh edge after the pin falls is an ordinary edge. It
+       can inject one more flit, which msh_out_valid shows until the second
+       edge, and it can read one flit from the FIFO, which is dropped with
+       S1 to S4. From the second edge, msh_out_valid is 0 and msh_crd and
+       msh_rsp are ignored. Configuration returns to its reset values,
+       every C[t] and limit to 0, the lists, buffers, retry slots and
+       response queue are emptied, and requests in S1 to S4 are dropped.
+       The FIFO is kept and not read, and no other accepted flit is lost.
+       The agent port keeps accepting until the FIFO holds 8 flits, then
+       agt_req_ready falls.
      - The FIFO drains in order. Configuration packets take effect
        normally. Requests meet the reset configuration, in which no region
        is enabled, and get error responses until the regions are
@@ -636,8 +647,9 @@ correct and the testbench must accept both.
      - Admission waits, the FIFO fills and agt_req_ready falls. Nothing is
        dropped.
    * - A reset in mid-traffic
-     - See section Resets. A mesh reset drops the mesh side's requests but
-       no accepted flit in the FIFO. An agent reset drops the flits still
+     - See section Resets. A mesh reset drops the mesh side's requests and
+       the flit read at the first clk_mesh edge after the pin falls, but no
+       other accepted flit in the FIFO. An agent reset drops the flits still
        in the FIFO.
 
 
@@ -653,10 +665,13 @@ mesh model keeps them, and outcomes when they are broken are not specified
    one grant for each retry. A grant is an ordinary credit return, and
    targets do not reserve an entry for a particular retried request.
 3. The mesh answers every send and re-send exactly once, with its tag,
-   accept or retry.
+   accept or retry. An answer to a send, and the return of the credit that
+   it spent, come at the earliest in the cycle after msh_out_valid shows
+   the send.
 4. rst_mesh_n alone is released only after the mesh has completed or
-   discarded every request, response and credit of this port. No response
-   or credit from before the reset arrives after release.
+   discarded every request, response and credit of this port, including a
+   flit shown in the cycle after the pin falls. No response or credit from
+   before the reset arrives after release.
 5. Software programs TARGET[t] with a credit limit no larger than the
    entries that t holds for this port, before any region can reach t.
 6. Both clocks run while either reset is asserted.
@@ -704,11 +719,15 @@ five cycles after the msh_crd_valid cycle of the credit that it spends.
   128 sends are outstanding.
 - For the request bound, admission does not wait: W holds fewer than 508
   requests over all targets, and fewer than eight responses are queued or
-  in the pipeline.
+  in S3 and S4, where every flit in S1 and S2 other than a write counts as
+  one.
 - For the request bound, S1 takes the request at most three cycles after
   e0 + 1. S1 takes one flit per cycle, so this fails only after
   admission waited, after a mesh reset held the FIFO, or behind several
   late resolutions close together.
+
+Read replies and error responses meet the request bound under the same
+conditions.
 
 Within the condition the credited queue holds at most two requests, so a
 request that meets the other conditions of section Credits and retries

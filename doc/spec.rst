@@ -238,8 +238,9 @@ In each cycle the egress takes, for the next edge, the first of these that
 can go:
 
 1. the re-send picked four cycles before;
-2. the response at the head of the response queue, once it has waited 12
-   cycles at the head;
+2. the response at the head of the response queue, from cycle h + 13 on,
+   where cycle h is the cycle after its decision or the cycle in which the
+   response before it shows, whichever is later;
 3. the oldest entry of the credited queue that is free to go, that is,
    every response that entered the response queue before it has left;
 4. the response at the head of the response queue;
@@ -248,8 +249,8 @@ can go:
 
 Read replies and error responses enter the response queue from the
 decision stage, as credited requests enter theirs, so the two leave in
-stream order, except that a response that has waited 12 cycles passes
-credited requests. A credited request never waits for a re-send of its
+stream order, except that a response passes older credited requests from
+cycle h + 13 on. A credited request never waits for a re-send of its
 own target (section Credits and retries).
 
 A send (kind 0, from the credited or the dequeue queue) takes its retry
@@ -426,8 +427,9 @@ a configuration write) still counts, because it takes its S1 cycle.
   cycle, 6 + k cycles after e0, and k is at most 3 by the condition's
   last part. Either way X is shown at most 9 cycles after e0.
 - The same count applies to read replies and error responses, so none
-  waits 12 cycles at the head of the response queue. It also bounds the
-  credited queue. If it held three requests in some cycle, the oldest
+  still heads the response queue in cycle h + 13, and they meet the
+  request bound under the same conditions. It also bounds the credited
+  queue. If it held three requests in some cycle, the oldest
   would have waited from its earliest cycle while the second's earliest
   cycle had come, and the run's window up to that cycle would hold two
   flits more than its length. The credited queue therefore holds at most
@@ -542,8 +544,9 @@ target's node or limit are refused while that target is busy.
 
 Busy (bit 32 of TARGET[t]) is a register. It rises at the edge after a
 request for t reaches the decision, so a write that reaches the decision
-behind that request sees it, and it falls one to two cycles after the last
-update of t's credit count, lists or held slots.
+behind that request sees it. It falls at the third clk_mesh edge after the
+msh_crd_valid cycle of t's last credit, and at the fourth after the
+msh_rsp_valid cycle of its last accept.
 
 Pass-through
 ------------
@@ -578,7 +581,8 @@ Clocking
 
 - The modes are ``func`` and ``shift``. In ``func``, scan_en is 0 by case
   analysis. In ``shift`` both clock ports run at 10 ns and scan_en is left
-  free, so it is timed as an input with a 500 ps window at its registers.
+  free, so it is timed as an input on both clocks with 5.0 ns of the 10 ns
+  period outside the block.
   scan_in and scan_out are timed in ``shift`` against the 10 ns clock of
   their chain, with half the period outside the block.
 - Every crossing is of one of three kinds: Gray pointers through two-flop
@@ -621,15 +625,16 @@ an asynchronous one.
   registered reset stops it, and that word must be the accepted flit.
 - rst_mesh_n alone clears the mesh state (configuration, credits, lists,
   the buffers' free state, the response queue and the egress) but not the
-  FIFO. The read half stops reading while the mesh is in reset, the write
-  half fills, and ready falls through the ordinary full test, so no
-  accepted flit is lost. The FIFO drains under the reset configuration once
-  the mesh leaves reset.
+  FIFO. The read half stops reading from the second clk_mesh edge after
+  the pin falls, the write half fills, and ready falls through the
+  ordinary full test. The flit that the first edge can read is dropped
+  with S1 to S4, and no other accepted flit is lost. The FIFO drains
+  under the reset configuration once the mesh leaves reset.
 - Every clk_mesh register takes a clk_mesh-registered copy of the
   synchronized resets, so a reset asserted between edges reaches all of
-  them at one edge. The FIFO read enable, which stays live, is gated by
-  these copies too, and a mid-cycle assertion cannot leave the read
-  pointer half updated.
+  them at one edge, the second clk_mesh edge after the pin falls. The
+  FIFO read enable, which stays live, is gated by these copies too, and a
+  mid-cycle assertion cannot leave the read pointer half updated.
 - fill_pipe takes no reset, and neither do the list state and data
   registers named in section Buffer banks.
 
@@ -1066,8 +1071,9 @@ These rules bind the chip and the mesh. The block relies on them and does
 not check them.
 
 1. rst_mesh_n alone is released only after the mesh has completed or
-   discarded every request, response and credit of this port. There is no
-   handshake port for this.
+   discarded every request, response and credit of this port, including a
+   flit shown in the cycle after the pin falls. There is no handshake port
+   for this.
 2. A grant for a retried request is an ordinary credit return on msh_crd.
    The mesh's targets must not reserve an entry for a particular retried
    request. Any credit for a target may admit any request for it, and the
@@ -1075,7 +1081,9 @@ not check them.
 3. The mesh never returns more credits for a target than were spent, and
    gives exactly one grant for each retry.
 4. The mesh returns exactly one response for each send and re-send, with
-   the tag it was given.
+   the tag it was given. An answer to a send, and the return of the credit
+   that it spent, come at the earliest in the cycle after msh_out_valid
+   shows the send.
 5. The mesh stop takes an egress flit in every cycle in which
    msh_out_valid is 1. The egress has no ready.
 6. TARGET[t] is programmed with a credit limit no larger than the entries
@@ -1211,10 +1219,11 @@ The bench also checks these rules in every run:
   grant's within a cycle, for every pair whose credit is known.
 - Within the condition the credited queue holds at most two requests, and
   a request that meets the other rules never finds it full.
-- A response passes an older credited request only after 12 cycles at the
-  head of the response queue, which it heads from the cycle after its
-  decision or from the cycle in which the response before it showed, and
-  a credited request never passes an older response.
+- A response passes an older credited request only from cycle h + 13 on,
+  where cycle h, from which it heads the response queue, is the cycle
+  after its decision or the cycle in which the response before it showed,
+  whichever is later, and a credited request never passes an older
+  response.
 - No flit shows before its earliest cycle.
 
 What stays untimed is counted by reason and printed: a lifetime that
