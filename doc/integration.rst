@@ -435,7 +435,11 @@ IR budget
 
 The specification's limit is 3% of 0.63 V (18.9 mV) per rail. In the chip
 the drop of the chip's grid down to the feed points adds to the block's
-drop from the feed points to its cells, so the two share the 3%.
+drop from the feed points to its cells, so the two share the 3%. The
+specification gives the block at most 1.5% (9.45 mV) per rail, and
+sign-off's ir check and the project's own check hold the block to it. The
+chip's grid has the other 1.5% (9.45 mV) per rail, down to the feed
+points.
 
 .. list-table::
    :header-rows: 1
@@ -458,11 +462,10 @@ drop from the feed points to its cells, so the two share the 3%.
      - 4.79 mV (0.76%)
      - 5.04 mV (0.80%)
 
-The specification gives the block at most 1.5% (9.45 mV) per rail and the
-chip's grid the other 1.5%. On the most pessimistic figure the block uses
-1.10% on VDD and 1.02% on VSS, within its share, and the chip may use up to
-1.90% (12.0 mV) on VDD and 1.98% (12.5 mV) on VSS before the sum reaches
-3%. Sign-off's worst nodes are SRAMs on the north edge. In the
+On the most pessimistic figure this layout's drop is 1.10% on VDD and
+1.02% on VSS. The margin below 1.5% is a figure of this layout only, and
+the chip's budget stays at its own 1.5%: a later layout of the block may
+use the whole of its share. Sign-off's worst nodes are SRAMs on the north edge. In the
 routed IR run they are cells in the dense logic south-east of the block's
 middle, near (190, 50).
 

@@ -62,7 +62,9 @@ Targets
    * - Threshold voltage
      - SLVT on at most 35% of cells
    * - Static IR drop
-     - at most 3% per rail, with 2.0 mW per SRAM macro
+     - at most 3% per rail, with 2.0 mW per SRAM macro, of which the block
+       holds 1.5% from its feed points (section IR drop and feed-point
+       pitch)
    * - Region count
      - 24 planned, 16 to 32 accepted (parameter REGIONS), no effect on
        throughput. The block is built with 16.
@@ -994,8 +996,12 @@ routed block.
 IR drop and feed-point pitch
 ----------------------------
 
-The limit is 3% of 0.63 V, or 18.9 mV, on each of VDD and VSS, counted from
-the feed points.
+The limit is 3% of 0.63 V, or 18.9 mV, on each of VDD and VSS. In the chip
+the drops of the levels add, so the 3% is shared between the block and the
+chip grid above the feed points. The block holds at most 1.5% (9.45 mV) on
+each rail, from the feed points to the worst cell or SRAM pin, and the
+chip grid the other 1.5% down to the feed points. Sign-off's ir check and
+the project's own check hold the block to its 1.5%.
 
 - The SRAMs draw 12 x 2.0 = 24 mW, 8 mW for each group of four.
 - We take 72 mW for the standard cells (90,000 cells at about 0.8 uW
@@ -1053,15 +1059,12 @@ hot spot. On the trial die the grid check used six rows of feed points at
 y = 12.42 + 24.84 k um (k = 0 to 5) on each of the 46 strap pairs, the
 first pair 3.20 um from the west edge.
 
-A 50 um pitch would still pass on this estimate, but it uses 65% of the
-budget on figures that rest on an estimated cell power, a typical-only
-SRAM model and a correlated RC table. At 25 um the estimate uses under a
-quarter, so the current density can be four times our figure before the
-limit is reached. In the chip the drops of the levels add, so the 3% is
-shared between the block and the chip grid above the feed points. We give
-the block at most 1.5% (9.45 mV) on each rail, from the feed points to the
-worst cell or SRAM pin, and leave the rest to the chip grid down to the feed
-points. The measured share is in the power-grid report.
+A 50 um pitch would fail on this estimate: its 12.3 mV is more than the
+block's 9.45 mV. At 25 um the estimate uses under half of the block's
+share, on figures that rest on an estimated cell power, a typical-only
+SRAM model and a correlated RC table, so the current density can be twice
+our figure before the limit is reached. The measured drop is in the
+power-grid report.
 
 
 Integration rules
@@ -1089,7 +1092,8 @@ not check them.
 6. TARGET[t] is programmed with a credit limit no larger than the entries
    that target t holds for this port, before any region can send to t.
 7. VDD and VSS feed points lie on every M7 strap at most 25 um apart, as
-   derived above. The block's 3% IR drop is counted from these points.
+   derived above. The block's 1.5% share of the IR drop is counted from
+   these points.
 8. The fill bus keeps the neighbours' bit order. Bit i enters on the east
    edge and leaves on the west edge at the same layer and the same y.
 9. Both clocks run while their resets are asserted, because every register

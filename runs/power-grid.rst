@@ -109,8 +109,11 @@ Method
 ------
 
 Both analyses run OpenROAD's static solver (analyze_power_grid) on the
-grid of the routed layout and judge the worst drop on any node against
-3% of 0.63 V, or 18.9 mV.
+grid of the routed layout. Sign-off's ir check judges the worst drop on
+any node against the block's limit, 1.5% of 0.63 V or 9.45 mV per rail,
+which is the block's share of the specification's 3%. The project's own
+check holds the grid stage's analysis to the same 1.5%, and its routed
+analysis is a report.
 
 - Sign-off's ir check loads each instance with its power from the
   workload run (``test=workload``, mode func, SS corner, 76.2 mW in all
@@ -163,7 +166,7 @@ Results
      - cells at (196.51, 51.03) and (197.37, 50.76), south-east of the
        block's middle. The SRAMs' nodes reach 2.91 mV and 2.61 mV.
 
-The limit is 18.9 mV (3%) per rail.
+The block's limit is 9.45 mV (1.5%) per rail.
 
 - With the SRAMs at 4.83 mW the worst drop is at the SRAMs along the
   north edge. The solver gives each SRAM one node at its supply pins,
@@ -179,14 +182,12 @@ The limit is 18.9 mV (3%) per rail.
   per rail at a hot-spot density of 7 uA/um2. Sign-off's figure lies above
   it mainly because each SRAM draws 2.4 times the assumed power there.
 
-The block thus uses at most 1.10% of the specification's 3% on VDD and
-1.02% on VSS, on the most pessimistic of these analyses, within the 1.5%
-that the specification gives the block. In the chip the drop of the
-chip's own grid down to the feed points adds to this, and the chip may use
-up to 1.90% (12.0 mV) on VDD and 1.98% (12.5 mV) on VSS before the sum
-reaches 3%. The layout of the second whole sign-off (frozen RTL) gave
-1.09% and 1.02% in sign-off and 0.81% and 0.77% in the project's routed
-analysis.
+The block thus uses at most 1.10% on VDD and 1.02% on VSS, on the most
+pessimistic of these analyses, within its limit of 1.5%. In the chip the
+drop of the chip's own grid down to the feed points adds to this, and the
+chip's grid has the other 1.5% of the specification's 3%. The layout of
+the second whole sign-off (frozen RTL) gave 1.09% and 1.02% in sign-off
+and 0.81% and 0.77% in the project's routed analysis.
 
 Pictures
 --------
