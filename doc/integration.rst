@@ -11,16 +11,18 @@ give what the chip needs to place, connect, clock, reset, test and feed
 the block. Its function, ports and registers are in the Biobio-SAM
 specification and the Biobio-SAM interface document.
 
-The block is signed off at commit d8f33e4: release 1.1's run, a whole
-sign-off from a clean checkout of that commit, ended in SIGNOFF PASS with
-28 checks passed, the four that read sign-off's timing audit (clocks, sdc,
-constrained and exceptions) among them (run record Release 1.1). Release
-1.1, commit 453fc40 tagged v1.1, adds that run's records to the commit.
+The block is signed off at commit f695c11, under the specification's
+present limits, which hold its IR drop to 1.5% per rail: a whole sign-off
+from a clean checkout of that commit ended in SIGNOFF PASS with 29 checks
+passed, the four that read sign-off's timing audit (clocks, sdc,
+constrained and exceptions) and the record check among them (run record
+Whole sign-off at the block's 1.5% IR limit). Release 1.1, commit 453fc40
+tagged v1.1, was signed off at commit d8f33e4 under the earlier IR limit
+of 3% (run record Release 1.1).
 
 The layout is that of commit ec5a594 (re-sends in due order, run record
 Re-sends in due order and the re-closed layout), closed at release 1.0's
-outline, pins, grid and feed points, which release 1.1's run rebuilt
-unchanged. Every figure below comes from that layout and names the run
+outline, pins, grid and feed points, which both runs rebuilt unchanged. Every figure below comes from that layout and names the run
 that made it.
 
 Runs quoted
@@ -38,9 +40,10 @@ Runs quoted
        rebuilt the layout of commit ec5a594 unchanged and ran the whole
        sign-off in both modes, the timing audit included (run record
        Release 1.1). Timing, port slack, power and IR drop are read from
-       its extracted timing at SS, TT and FF. The whole run of commit
-       a797e4a (run record Whole sign-off of the due-order layout) gave
-       the same figures on the same layout.
+       its extracted timing at SS, TT and FF. The whole runs of commit
+       a797e4a (run record Whole sign-off of the due-order layout) and of
+       commit f695c11 (run record Whole sign-off at the block's 1.5% IR
+       limit) gave the same figures on the same layout.
    * - routed DEF
      - the DEF of that same layout, from which the pin map, the straps and
        the track counts below are read

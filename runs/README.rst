@@ -39,6 +39,7 @@ due order, frozen outline ec5a594   hold ECO         +35.0     0         +5.9   
 due order, slack only     ec5a594   sign-off slack   +52.0     0         +4.8   0         0     298.08 x 149.04
 whole run, due order      a797e4a   sign-off         +52.0     0         +4.8   0         0     298.08 x 149.04
 release 1.1 run, alone    d8f33e4   sign-off         +52.0     0         +4.8   0         0     298.08 x 149.04
+IR limit 1.5%, alone      f695c11   sign-off         +52.0     0         +4.8   0         0     298.08 x 149.04
 ========================= ========= ================ ========= ========= ====== ========= ===== ===================
 
 From the first route on, WNS and hold are those of the last stage reached: sign-off's extracted timing
@@ -84,6 +85,11 @@ Records:
   and ended in SIGNOFF PASS: its checks with their times, timing, the timing audit's reach, rate and
   projected end, the load log, the DRC of two more seeds, the routed IR analysis, the project's own
   checks and the changes since release 1.0.
+- ir-share-signoff.rst: the whole sign-off from a clean checkout of commit f695c11, alone on the
+  machine, under the locked limits that hold the block's IR drop to 1.5% per rail; it rebuilt release
+  1.1's layout unchanged and ended in SIGNOFF PASS with the record check passing: its checks with their
+  times, the IR drop at the new limit, the own IR check's test on a drop above it, the timing audit's
+  reach and the load log.
 
 layout.png, routed.png and congestion.png are generated from the layout of commit ec5a594:
 ``make place picture`` and ``make routed-picture`` draw build/flow/5_detail_place.png, final.png and
